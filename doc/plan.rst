@@ -1,0 +1,140 @@
+Holyoke-RGM plan
+================
+
+Holyoke-RGM is one flat IHP SG13G2 block, ``holyoke_rgm``, that maps one
+100 MHz NR carrier into per-PRB tags and per-slot allocation records. It runs
+at the 4096-point FFT rate of 122.88 MHz and holds 14 SRAM macros. The
+behaviour at the ports and registers is in the interface specification; the
+division into units and their cycle contracts are in the units note. This
+plan gives the data flow, the budgets, the clocking, the floorplan, the power
+grid and the test structure, and derives their sizes.
+
+Data flow
+---------
+
+Elements enter at the west edge, two antennas a cycle. The front end squares
+and sums them per PRB and correlates the DMRS against every candidate's
+reference. The grid writer compares the energy with the noise floor, the
+labeler gives the cell a label, and the grid writer then writes the cell and
+sends the tag east. The clusterer keeps per-label statistics and, at slot
+end, folds the labels into regions and sends the records east. The Gold
+generator fills the next slot's references while the current slot runs. The
+AHB slave at the north edge configures the block and reads back grid and
+records.
+
+Budgets
+-------
+
+Tag latency. The latency is fixed at 16 cycles, against a limit of 20.
+
+================================ ========= =====================================
+Stage                            Edge      Notes
+================================ ========= =====================================
+input register                   k         last element of the PRB
+energy, scaled                   k+4       four 16x16 squarers, adder tree
+occupancy                        k+6       one multiply by OCC_THR, compare
+label                            k+9       find starts at k-10, six reads at most
+candidate                        k+10      ceil(4 N_CAND / 3) squarers, argmax,
+                                           threshold
+cell and tag                     k+12      grid write, cell to the clusterer
+west-east slices                 k+13, 14  two register slices
+output register                  k+15      consumer samples at k+16
+================================ ========= =====================================
+
+Labeling. A PRB lasts 12 cycles. The upper neighbour's find begins at the
+PRB's first element and reads the merge table once every 2 cycles (register,
+macro access, read register), so FIND_MAX = 6 reads fit before the label is
+due at k+9. The flattening pass after each symbol handles at most 255 labels
+in the idle gap, which is at least 572 cycles.
+
+Records. The fold reads each label's root and statistics and adds them into
+the root, then one record a label leaves in two beats. At most 256 labels
+are folded and sent well within the 8,192 cycles allowed after the slot's
+last element.
+
+References. The Gold generator makes 64 sequence bits a cycle. A slot needs
+N_CAND x 2 x 52 words, 416 at N_CAND 4 and 624 at N_CAND 6, so a fill ends
+within 1,024 cycles, far inside a 60 kHz slot of 30,688 cycles.
+
+Memory read path. A macro read takes 6.4 to 6.6 ns at the slow corner. With
+8.138 ns, 0.25 ns of setup uncertainty and 5% derating, the read register
+must take DOUT with no logic in front of it.
+
+Clocking
+--------
+
+``clk_smp`` (8.138 ns) clocks everything except the AHB slave's bus side.
+``hclk`` (20 ns) clocks the AHB slave and its half of each crossing. The two
+are asynchronous. Every crossing is a toggle through a two-flop synchroniser
+with held data, bounded by an 8.0 ns maximum delay without clock latency.
+
+The ``clk_smp`` tree starts at the west pin. Each macro's clock pins share a
+leaf with the registers that drive its inputs and take its outputs, so their
+clock paths are common down to the leaf. Targets at the slow corner are 3.0
+ns of insertion and 0.6 ns of skew over all sinks, macro pins included.
+Leaves have at most 8 sinks, the Liberty fanout limit. Clock gates
+(``sg13g2_slgcp_1``) stop the Gold generator between fills and the BIST
+engine outside BIST mode; ``test_mode`` opens them.
+
+Modes
+-----
+
+======= =========== ========== ==============================================
+Mode    clk_smp     hclk       Case analysis
+======= =========== ========== ==============================================
+func    8.138 ns    20 ns      test_mode 0, scan_en 0, mbist_en 0
+shift   40 ns       40 ns      test_mode 1, scan_en 1, mbist_en 0
+mbist   8.138 ns    20 ns      test_mode 0, scan_en 0, mbist_en 1
+======= =========== ========== ==============================================
+
+Floorplan
+---------
+
+The macros occupy 1.979 mm2: ten 512x64 single-port macros of 784.48 x
+191.34 um, two 512x16 two-port macros of 402.61 x 219.77 um and two 512x32
+two-port macros of 685.49 x 219.77 um. The outline is a 3:2 rectangle, long
+side east-west, sized for 53% utilization of the netlist that placement
+starts from, with every flip-flop counted at its scan twin's area.
+
+============================ =====================================================
+Region                       Content
+============================ =====================================================
+north-east                   grid store, two columns of four, pairs facing across
+                             an 80 um pin channel that holds their read registers
+north-west                   reference store, one facing pair, over the front end
+south edge                   label buffer and merge table under the labeler, ST0
+                             and ST1 under the clusterer, pins north
+centre band, west to east    front end, grid writer, labeler, clusterer, tag and
+                             record output at the east pins
+north centre                 AHB slave at the north pins
+centre south                 test access and BIST engine at the test pins
+============================ =====================================================
+
+Every macro keeps its pins on one long edge, on Metal2, unrotated (R0 or
+MX). Channels between macros are at least 40 um, with soft blockages in
+their mouths.
+
+Power grid
+----------
+
+Supply enters from the chip's TopMetal2 straps at five taps a rail: three on
+the north edge at 1/6, 1/2 and 5/6 of the width, and two on the south edge
+at 1/3 and 2/3. Metal1 carries the followpins, TopMetal1 the north-south
+straps and TopMetal2 the east-west straps, heavy along the north and south
+edges. Metal5 stripes cross the macros' Metal4 supply pins. Signals route on
+Metal1 to Metal5.
+
+The drop limit is 2% of the supply per rail at 1.25 times the power virus's
+power. Static drop is linear in current, so this is 1.6% at the virus's own
+power. Clock buffers and macro clock pins are held to 1.5% at 1.25 times, or
+1.2% at the virus's power.
+
+Test
+----
+
+Every flip-flop becomes an ``sg13g2_sdfrbp_1`` after the floorplan. Eight
+chains are stitched by location after global placement: chain 7 on
+``hclk`` and chains 0 to 6 on ``clk_smp``, balanced, none mixing clocks and
+none ending on a synchroniser's first stage. ``scan_en`` gets a buffer tree.
+The MBIST engine runs March C- on every macro at ``clk_smp`` through the
+macros' BIST ports.
