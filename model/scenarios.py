@@ -1,0 +1,1006 @@
+import gold
+import rgm_model as rm
+
+NIDS = (17, 421, 752, 999)
+NID_UNKNOWN = 613
+
+SYM30 = 4384
+SYM30_FIRST = 4448
+SYM60 = 2192
+SYM60_LONG_CP = 64
+GAP30 = 1108
+GAP60 = 572
+MARK_AT = 200
+RESET_CYCLES = 24
+HRESET_CYCLES = 8
+
+SIGMA = 400
+FULL_SCALE = 32767
+
+
+# TRANSMITTER AND FFT
+
+
+class Carrier:
+    """Slot numbering and numerology of the FFT and the transmitter."""
+
+    def __init__(self, ns=0, mu=0, dmrs=(2, 11)):
+        self.ns = ns
+        self.mu = mu
+        self.dmrs = dmrs
+
+    def next_slot(self, switch_to=None):
+        if switch_to is not None and switch_to != self.mu:
+            self.ns = rm.ns_after_switch(self.ns, switch_to)
+            self.mu = switch_to
+        else:
+            self.ns = (self.ns + 1) % (40 if self.mu else 20)
+
+
+def full_rate_cycles(carrier):
+    if carrier.mu == 0:
+        return [SYM30_FIRST] + [SYM30] * 13
+    first = SYM60 + (SYM60_LONG_CP if carrier.ns % 2 == 0 else 0)
+    return [first] + [SYM60] * 13
+
+
+def short_cycles(nprb, gap):
+    return [12 * nprb + gap] * 14
+
+
+class User:
+    """Occupied cells of one transmitter: {symbol: [prb, ...]}, DMRS of scrambling ID nid, or random data."""
+
+    def __init__(self, rows, nid, amp):
+        self.rows = rows
+        self.nid = nid
+        self.amp = amp
+
+    @classmethod
+    def rect(cls, prbs, syms, nid, amp=3000):
+        return cls({s: list(prbs) for s in syms}, nid, amp)
+
+    @classmethod
+    def cells(cls, cells, nid, amp=3000):
+        rows = {}
+        for s, p in cells:
+            rows.setdefault(s, []).append(p)
+        return cls(rows, nid, amp)
+
+
+def clip(value):
+    if value > 32767:
+        return 32767
+    if value < -32768:
+        return -32768
+    return value
+
+
+def synth_symbol(rng, nprb, occupants, sigma, reference):
+    """Elements of one symbol: occupants[p] is None (noise) or (amp, nid); reference(nid) gives (s_i, s_q) on DMRS."""
+    gauss = rng.gauss
+    bits = rng.getrandbits
+    out = []
+    append = out.append
+    for p in range(nprb):
+        occupant = occupants[p]
+        if occupant is None:
+            for _ in range(12):
+                append((clip(round(gauss(0, sigma))), clip(round(gauss(0, sigma))),
+                        clip(round(gauss(0, sigma))), clip(round(gauss(0, sigma)))))
+            continue
+        amp, nid = occupant
+        ref = reference(nid) if nid is not None else None
+        for k in range(12):
+            if ref is not None and k % 2 == 0:
+                m = 6 * p + k // 2
+                i0 = i1 = amp * ref[0][m]
+                q0 = q1 = amp * ref[1][m]
+            else:
+                signs = bits(4)
+                i0 = amp if signs & 1 else -amp
+                q0 = amp if signs & 2 else -amp
+                i1 = amp if signs & 4 else -amp
+                q1 = amp if signs & 8 else -amp
+            if sigma:
+                append((clip(round(i0 + gauss(0, sigma))), clip(round(q0 + gauss(0, sigma))),
+                        clip(round(i1 + gauss(0, sigma))), clip(round(q1 + gauss(0, sigma)))))
+            else:
+                append((clip(i0), clip(q0), clip(i1), clip(q1)))
+    return out
+
+
+def occupants_of(users, nprb, sym):
+    occupants = [None] * nprb
+    for user in users:
+        for p in user.rows.get(sym, ()):
+            if 0 <= p < nprb:
+                occupants[p] = (user.amp, user.nid)
+    return occupants
+
+
+def emit_slot(run, carrier, nprb, users=(), sigma=SIGMA, cycles=None, on_symbol=None, symbols=14,
+              cut=None, extra=None, slot_marker=True, late_symbol=0, samples_of=None, interrupt=None):
+    """Send one slot of the carrier and advance its slot number; returns the marker of each symbol gap."""
+    if cycles is None:
+        cycles = full_rate_cycles(carrier)
+    ns = carrier.ns
+    slot_marker_index = run.slot_markers
+    markers = []
+    for sym in range(symbols):
+        dmrs = sym in carrier.dmrs
+
+        def reference(nid, sym=sym, dmrs=dmrs):
+            return gold.reference(nid, ns, sym) if dmrs else None
+
+        if samples_of is not None:
+            samples = samples_of(sym)
+        else:
+            samples = synth_symbol(run.rng, nprb, occupants_of(users, nprb, sym), sigma, reference)
+        if cut and sym in cut:
+            samples = samples[:cut[sym]]
+        flags = 1
+        if sym == 0 and slot_marker:
+            flags = 3
+        if interrupt is not None and interrupt[0] == sym:
+            run.symbol(samples[:interrupt[1]], flags)
+            interrupt[2]()
+            run.symbol(samples[interrupt[1]:], 0)
+        else:
+            run.symbol(samples, flags)
+        sent = len(samples)
+        if extra and sym in extra:
+            for _ in range(extra[sym]):
+                run.element(0, samples[-1])
+            sent += extra[sym]
+        if sym == symbols - 1 and late_symbol:
+            run.idle(GAP60)
+            run.symbol(samples[:late_symbol], 1)
+            sent += GAP60 + late_symbol
+        gap = cycles[sym] - sent
+        run.idle(MARK_AT)
+        marker = run.marker()
+        markers.append(marker)
+        if on_symbol is not None:
+            on_symbol(sym, marker)
+        run.idle(gap - MARK_AT)
+    # the FFT follows nsb_mu at its next slot boundary
+    switch = None
+    for index, mu in run.block.nsb:
+        if slot_marker and index == slot_marker_index:
+            switch = mu
+    carrier.next_slot(switch)
+    return markers
+
+
+# REGISTERS
+
+
+def regs(nprb30=273, nprb60=135, dmrs=(2, 11), occ_thr=0x40, corr_thr=0x30, energy_shift=16, nf_start=0x100,
+         nf_ceil=0xFFFF, nf_alpha=3, nf_lock=14, nf_step=0x40, nids=NIDS, num_m=4, num_k=3, share_hi=0xC0,
+         share_lo=0x40, occ_tol=0x40, num_timeout=0x10, slot_set=None, slot_len=61440, override=0,
+         override_mu=0):
+    values = {
+        rm.REG_CTRL: override | (override_mu << 1),
+        rm.REG_NPRB: nprb30 | (nprb60 << 16),
+        rm.REG_DMRS: dmrs[0] | (dmrs[1] << 8),
+        rm.REG_THR: occ_thr | (corr_thr << 8) | (energy_shift << 16),
+        rm.REG_NF_LIMITS: nf_start | (nf_ceil << 16),
+        rm.REG_NF_CFG: nf_alpha | (nf_lock << 8) | (nf_step << 16),
+        rm.REG_NUM_CFG: num_m | (num_k << 4) | (share_hi << 8) | (share_lo << 16) | (occ_tol << 24),
+        rm.REG_NUM_TIMEOUT: num_timeout,
+        rm.REG_SLOT_LEN: slot_len,
+    }
+    for c, nid in enumerate(nids):
+        values[rm.REG_NID0 + 4 * c] = nid
+    if slot_set is not None:
+        values[rm.REG_SLOT_SET] = slot_set | 0x100
+    return values
+
+
+def status_addr(name):
+    for addr, register in rm.STATUS.items():
+        if register == name:
+            return addr
+    raise KeyError(name)
+
+
+def read_status(run, *names):
+    for name in names:
+        run.ahb.read(status_addr(name))
+
+
+def read_grid(run, bank, indices):
+    base = 0x8000 | (bank << 14)
+    for i in indices:
+        run.ahb.read(base | (i << 2))
+
+
+def read_record(run, half, label):
+    base = 0x2000 | (half << 12) | (label << 4)
+    for offset in (0x0, 0x4, 0x8, 0xC):
+        run.ahb.read(base | offset)
+
+
+class Reads:
+    """Handshake reads queued for the AHB thread, issued a few at each marker so that it never lags."""
+
+    def __init__(self, run):
+        self.run = run
+        self.items = []
+
+    def grid(self, bank, indices):
+        base = 0x8000 | (bank << 14)
+        self.items += [(base | (i << 2), 0xFFFFFFFF) for i in indices]
+
+    def record(self, half, label):
+        base = 0x2000 | (half << 12) | (label << 4)
+        self.items += [(base | offset, 0xFFFFFFFF) for offset in (0x0, 0x4, 0x8, 0xC)]
+
+    def drain(self, until):
+        ahb = self.run.ahb
+        while self.items and ahb.hi + ahb.read_max <= until:
+            addr, mask = self.items.pop(0)
+            ahb.read(addr, mask)
+
+    def flush(self):
+        while self.items:
+            addr, mask = self.items.pop(0)
+            self.run.ahb.read(addr, mask)
+
+
+def row_cells(sym, prbs):
+    return [sym * rm.GRID_STRIDE + p for p in prbs]
+
+
+def start(run, config, readback=True):
+    """Reset both domains, program and commit before the first slot."""
+    run.ready(0)
+    run.reset(RESET_CYCLES)
+    run.ahb.hreset(HRESET_CYCLES)
+    run.idle(64)
+    marker = run.marker()
+    run.ahb.wait(marker)
+    run.ahb.read(rm.REG_ID)
+    run.ahb.configure(config)
+    run.ahb.commit()
+    if readback:
+        for addr in sorted(config):
+            mask = 0x3F if addr == rm.REG_SLOT_SET else 0xFFFFFFFF
+            run.ahb.read(addr, mask)
+    run.idle(2400)
+    return marker
+
+
+def slot_records(run, seq):
+    return run.block.slot_records[seq]
+
+
+def require(condition, message):
+    if not condition:
+        raise rm.ModelError("scenario intent not met: " + message)
+
+
+# RUNS
+
+
+def run_full(run):
+    carrier = Carrier(ns=3)
+    start(run, regs(slot_set=3))
+    reads = Reads(run)
+    symbol = SYM30
+    slot_users = []
+    for k in range(3):
+        shift = 6 * k
+        users = [
+            User.rect(range(0, 40 + shift), range(14), NIDS[0], 2500),
+            User.rect(range(48, 112), range(2, 14), NIDS[1], 4000),
+            User.rect(range(120 + shift, 180), range(0, 6), NIDS[2], 3000),
+            User.rect(range(120, 180 - shift), range(7, 14), NIDS[3], 3500),
+            User.rect(range(188, 230), range(14), NID_UNKNOWN, 3000),
+            User.cells([(s, p) for s in range(0, 12) for p in range(236, 245)]
+                       + [(s, p) for s in range(0, 12) for p in range(250, 259)]
+                       + [(s, p) for s in range(10, 13) for p in range(245, 250)], NIDS[k], 2800),
+            User.rect(range(262, 271), range(3 + k, 5 + k), NIDS[(k + 1) % 4], 5000),
+        ]
+        slot_users.append(users)
+    all_cells = list(range(14 * rm.GRID_STRIDE)) + [14 * rm.GRID_STRIDE, 4095]
+
+    def records_of_previous(half):
+        for label in sorted(slot_records(run, run.block.seq - 1)):
+            reads.record(half, label & 0xFF)
+        reads.record(half, 200)
+
+    def slot0(sym, marker):
+        run.ahb.wait(marker)
+        if sym in (0, 5, 12):
+            read_status(run, "FLOOR", "SLOT")
+        if sym == 3:
+            read_status(run, "BANK0", "BANK1", "NUM_COUNTS", "MARKER_ERRORS", "OVERFLOW_CELLS", "DROPPED_RECORDS",
+                        "FIND_ERRORS", "MBIST")
+
+    def slot1(sym, marker):
+        slot0(sym, marker)
+        if sym == 2:
+            records_of_previous(0)
+            for s in (2, 3, 11):
+                reads.grid(0, row_cells(s, range(273)))
+        reads.drain(run.t + symbol - 300)
+
+    def slot2(sym, marker):
+        run.ahb.wait(marker)
+        if sym == 2:
+            read_status(run, "FLOOR", "SLOT", "BANK0", "BANK1", "NUM_COUNTS")
+            records_of_previous(1)
+            # every cell of slot 1: bank 1 holds it to the end of the run
+            reads.grid(1, all_cells)
+            reads.flush()
+
+    for k, hook in enumerate((slot0, slot1, slot2)):
+        emit_slot(run, carrier, 273, slot_users[k], on_symbol=hook)
+        require(not reads.items, "reads of slot %d done in it" % k)
+    run.idle(rm.REC_LIMIT + 200)
+    tail = run.marker()
+    run.ahb.wait(tail)
+    # the slot timer moves SLOT once the stream has stopped, so it is read in the slots above
+    read_status(run, "BANK0", "BANK1", "FLOOR", "NUM_COUNTS")
+    for label in sorted(slot_records(run, 3)):
+        read_record(run, 0, label & 0xFF)
+    read_record(run, 0, 254)
+    read_record(run, 0, 255)
+    read_grid(run, 0, row_cells(2, range(273)) + row_cells(13, range(273)))
+    run.end()
+    require(len(slot_records(run, 3)) >= 7, "several users in the last slot")
+
+
+def run_virus(run):
+    carrier = Carrier(ns=0)
+    start(run, regs(slot_set=0))
+    high = ((FULL_SCALE,) * 4, (-32768,) * 4)
+    low = ((1,) * 4, (-2,) * 4)
+
+    def pattern(comb):
+        out = []
+        for p in range(273):
+            occupied = not comb or p % 2 == 0
+            pair = high if occupied else low
+            for k in range(12):
+                out.append(pair[k % 2])
+        return out
+
+    comb_row = pattern(True)
+    full_row = pattern(False)
+    order = [i for i in range(14 * 273)]
+    position = [0]
+    for k in range(3):
+        bank = (k - 1) % 2
+
+        def on_symbol(sym, marker, k=k, bank=bank):
+            # 100 reads a symbol keep the AHB busy; at the slowest answer it lags by under half a slot
+            run.ahb.wait(marker)
+            if k >= 1 and sym == 3:
+                for lab in (0, 1, 2, 68, 135, 136, 137, 255):
+                    read_record(run, bank, lab)
+            cells = []
+            for _ in range(100 if k else 40):
+                cells.append(order[position[0] % len(order)])
+                position[0] += 37
+            read_grid(run, bank, cells)
+
+        emit_slot(run, carrier, 273, on_symbol=on_symbol,
+                  samples_of=lambda sym: comb_row if sym % 2 == 0 else full_row)
+    run.idle(rm.REC_LIMIT + 200)
+    tail = run.marker()
+    run.ahb.wait(tail)
+    read_status(run, "FLOOR", "BANK0", "BANK1", "OVERFLOW_CELLS", "FIND_ERRORS", "NUM_COUNTS")
+    read_grid(run, 0, range(0, 14 * 273, 7))
+    run.end()
+    require(len(slot_records(run, 3)) == 137, "comb rows give 137 labels a slot")
+
+
+def run_numerology(run):
+    nprb30 = 8
+    nprb60 = 6
+    gap60 = 600
+    slot30 = 14 * (12 * nprb30 + GAP30)
+    carrier = Carrier(ns=0)
+    # a correlation threshold of 5.0 keeps chance matches of a foreign sequence near 3 %
+    config = regs(nprb30=nprb30, nprb60=nprb60, corr_thr=0x50, num_m=2, num_k=2, num_timeout=2, slot_set=0,
+                  slot_len=slot30)
+    start(run, config)
+    block = run.block
+
+    def commit_ctrl(value):
+        def action(sym, marker):
+            run.ahb.wait(marker)
+            if sym == 4:
+                run.ahb.write(rm.REG_CTRL, value)
+                run.ahb.commit()
+                run.ahb.read(rm.REG_CTRL)
+            if sym == 8:
+                read_status(run, "SLOT", "NUM_COUNTS")
+        return action
+
+    def plain(sym, marker):
+        run.ahb.wait(marker)
+        if sym == 8:
+            read_status(run, "SLOT", "NUM_COUNTS")
+            if block.mu == 0:
+                read_status(run, "BANK0", "BANK1")
+
+    # the transmitted carrier: its numerology and scrambling ID, moved on as the tracker reaches each state
+    phase = "arm30"
+    true_mu = 0
+    true_nid = NIDS[0]
+    for _ in range(60):
+        on_symbol = plain
+        state = block.tracker.state
+        mu = carrier.mu
+        if phase == "arm30" and state == rm.ARMED:
+            phase = "true60"
+            true_mu = 1
+        elif phase == "true60" and mu == 1 and state == rm.ARMED:
+            phase = "true30"
+            true_mu = 0
+        elif phase == "true30" and mu == 0 and state == rm.ARMED:
+            phase = "false"
+            true_nid = NID_UNKNOWN
+        elif phase == "false" and mu == 1:
+            phase = "return"
+            true_nid = NIDS[0]
+        elif phase == "return" and mu == 0 and state == rm.ARMED:
+            phase = "override60"
+            on_symbol = commit_ctrl(0x3)
+        elif phase == "override60" and mu == 1:
+            phase = "override30"
+            on_symbol = commit_ctrl(0x1)
+        elif phase == "override30" and mu == 0 and block.cfg.override:
+            phase = "release"
+            on_symbol = commit_ctrl(0x0)
+        elif phase == "release" and not block.cfg.override:
+            phase = "done"
+        elif phase == "done":
+            break
+        nprb = nprb60 if mu else nprb30
+        # seen through the wrong FFT spacing the carrier keeps its energy and loses its DMRS
+        nid = true_nid if mu == true_mu else None
+        users = [User.rect(range(1, nprb - 1), range(14), nid, 4000)]
+        cycles = short_cycles(nprb, gap60 if mu else GAP30)
+        emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=on_symbol)
+    run.end()
+    pulses = [mu for _, mu in block.nsb]
+    require(pulses == [1, 0, 1, 0, 1, 0], "three switches and their returns, got %s" % pulses)
+    require(phase == "done", "every phase reached, stopped in %s" % phase)
+    require(any(entry[0] == "wait" for entry in block.switch_log), "a switch waited for an odd slot")
+
+
+def checkerboard(nprb, symbols=range(14), nid=None, amp=3000):
+    return User.cells([(sym, p) for sym in symbols for p in range(nprb) if (sym + p) % 2 == 0], nid, amp)
+
+
+def bridged_strips(nid=None, amp=3000):
+    # 13 strips at even PRBs 0 to 24; symbol s bridges strip s-1 to strip s
+    cells = [(sym, 2 * k) for sym in range(14) for k in range(13)]
+    cells += [(sym, 2 * sym - 1) for sym in range(1, 13)]
+    return User.cells(cells, nid, amp)
+
+
+def staircase(nid=None, amp=3000):
+    # strip 2k starts at symbol 6-k, symbol 7 joins them: each union puts a root under a lower one
+    cells = [(sym, 2 * k) for k in range(7) for sym in range(6 - k, 7)]
+    cells += [(7, p) for p in range(13)]
+    cells += [(sym, 2 * k) for k in range(7) for sym in range(8, 8 + k)]
+    # deepest find that raster order allows: three reads at symbol s+2, PRB q+3
+    for s, q in ((0, 16), (3, 22), (6, 16), (9, 22), (11, 27)):
+        shape = ((1, 0, 0, 0, 1), (1, 0, 1, 1, 1), (1, 1, 1, 1, 0))
+        for ds, row in enumerate(shape):
+            for dp, bit in enumerate(row):
+                if bit and s + ds < 14:
+                    cells.append((s + ds, q + dp))
+    return User.cells(cells, nid, amp)
+
+
+def run_labels(run):
+    narrow = 32
+    carrier = Carrier(ns=4)
+    start(run, regs(slot_set=4))
+    reads = Reads(run)
+    wide_symbol = 12 * 273 + GAP30
+    narrow_symbol = 12 * narrow + GAP30
+
+    def wide_slot(sym, marker):
+        run.ahb.wait(marker)
+        if sym == 3:
+            read_status(run, "FLOOR", "SLOT", "BANK0", "BANK1")
+        if sym == 6:
+            run.ahb.write(rm.REG_NPRB, narrow | (135 << 16))
+            run.ahb.write(rm.REG_SLOT_LEN, 14 * narrow_symbol)
+            run.ahb.commit()
+        if sym == 12:
+            read_status(run, "OVERFLOW_CELLS", "FIND_ERRORS")
+
+    emit_slot(run, carrier, 273, [checkerboard(273)], cycles=short_cycles(273, GAP30), on_symbol=wide_slot)
+    require(run.block.counters["OVERFLOW_CELLS"] == 1911 - 255, "checkerboard overflows after 255 labels")
+    patterns = [[bridged_strips(NIDS[0])], [staircase(NIDS[1])], [User.rect(range(narrow), range(14), NIDS[2])],
+                [checkerboard(narrow, nid=NIDS[3])]]
+    narrow_cells = [c for s in range(14) for c in row_cells(s, range(narrow))]
+    for k, users in enumerate(patterns):
+        bank = k % 2
+
+        def on_symbol(sym, marker, k=k, bank=bank):
+            run.ahb.wait(marker)
+            if sym == 6:
+                read_status(run, "OVERFLOW_CELLS", "FIND_ERRORS", "BANK0", "BANK1", "FLOOR")
+                previous = run.block.seq - 1
+                if k == 0:
+                    labels = [0, 1, 2, 135, 136, 137, 253, 254, 255]
+                    reads.grid(bank, row_cells(1, range(228, 248)) + row_cells(13, range(260, 273)))
+                else:
+                    labels = [lab & 0xFF for lab in sorted(slot_records(run, previous))][:20]
+                    reads.grid(bank, narrow_cells[k * 40:k * 40 + 40])
+                for lab in labels:
+                    reads.record(bank, lab)
+            reads.drain(run.t + narrow_symbol - 300)
+
+        emit_slot(run, carrier, narrow, users, cycles=short_cycles(narrow, GAP30), on_symbol=on_symbol)
+        require(not reads.items, "reads of slot %d done in the next slot" % k)
+    run.idle(rm.REC_LIMIT + 200)
+    tail = run.marker()
+    run.ahb.wait(tail)
+    read_status(run, "OVERFLOW_CELLS", "FIND_ERRORS", "FLOOR")
+    for lab in range(0, 256, 5):
+        read_record(run, 0, lab)
+    read_grid(run, 0, narrow_cells)
+    run.end()
+    require(run.block.max_reads == 3, "staircase reaches the deepest find, got %d reads" % run.block.max_reads)
+    strips = slot_records(run, 2)
+    require(len(strips) == 13 and strips[0][0] >> 62 == rm.KIND_USER, "bridged strips fold into one user")
+
+
+def run_ahb(run):
+    nprb = 24
+    symbol = 12 * nprb + GAP30
+    carrier = Carrier(ns=1)
+    start(run, regs(nprb30=nprb, slot_set=1, slot_len=14 * symbol))
+    ahb = run.ahb
+    reads = Reads(run)
+    marker = run.marker()
+    ahb.wait(marker)
+    # unmapped and read-only addresses
+    for addr in (0x030, 0x03C, 0x050, 0x07C, 0x0A8, 0x0FC, 0x100, 0x1000, 0x1FFC, 0x4000, 0x7FFC):
+        ahb.read(addr)
+    ahb.write(rm.REG_ID, 0x12345678)
+    ahb.write(0x080, 0xFFFFFFFF)
+    ahb.write(0x030, 0xFFFF)
+    ahb.read(rm.REG_ID)
+    ahb.read(0x030)
+    # before the first slot: no bank or half holds a slot
+    read_status(run, "SLOT", "BANK0", "BANK1", "FLOOR", "MARKER_ERRORS", "NUM_COUNTS", "MBIST")
+    read_grid(run, 0, [0, 1, 500])
+    read_grid(run, 1, [0])
+    read_record(run, 0, 0)
+    read_record(run, 1, 0)
+    run.idle(4000)
+    users = [User.rect(range(2, 9), range(14), NIDS[0], 3000), User.rect(range(12, 22), range(1, 12), NIDS[1], 3500),
+             User.rect(range(10, 11), range(5, 9), NIDS[2], 3000)]
+    cycles = short_cycles(nprb, GAP30)
+    indices = [c for s in range(14) for c in row_cells(s, range(nprb))]
+
+    def slot0(sym, marker):
+        ahb.wait(marker)
+        if sym in (1, 7):
+            # bank 0 filling, bank 1 and both halves empty
+            read_grid(run, 0, [sym * 273, sym * 273 + 5])
+            read_grid(run, 1, [3])
+            read_record(run, 0, 1)
+        if sym == 4:
+            read_status(run, "SLOT", "BANK0", "BANK1", "FLOOR")
+
+    def slot1(sym, marker):
+        ahb.wait(marker)
+        if sym == 0:
+            # half 0 folding or readable
+            read_record(run, 0, 0)
+            read_grid(run, 1, [0])
+        if sym == 7:
+            read_status(run, "SLOT", "BANK0", "BANK1", "NUM_COUNTS")
+            for lab in list(range(0, 5)) + [100, 254, 255]:
+                reads.record(0, lab)
+            reads.grid(1, [0, 10])
+            reads.record(1, 0)
+            reads.grid(0, indices[:60])
+        if sym == 13:
+            # runs past the next slot marker: ERROR once bank 0 fills again
+            reads.flush()
+            read_grid(run, 0, indices[60:120])
+            read_record(run, 0, 2)
+        reads.drain(run.t + symbol - 300)
+
+    def slot2(sym, marker):
+        ahb.wait(marker)
+        if sym == 3:
+            read_status(run, "SLOT")
+        if sym == 9:
+            read_status(run, "SLOT", "BANK0", "BANK1")
+            ahb.write(rm.REG_SLOT_SET, 0x100 | 9)
+            ahb.commit()
+            # waits for the commit to cross, so it is not part of it
+            ahb.write(rm.REG_NID0, NIDS[1])
+            ahb.read(rm.REG_NID0)
+            ahb.read(rm.REG_SLOT_SET, 0x3F)
+        if sym == 6:
+            reads.grid(1, indices[:60])
+        if sym == 11:
+            read_status(run, "SLOT")
+        reads.drain(run.t + symbol - 300)
+
+    def slot3(sym, marker):
+        ahb.wait(marker)
+        if sym == 1:
+            read_status(run, "SLOT")
+            ahb.write(rm.REG_NID0, NIDS[0])
+        if sym == 7:
+            read_status(run, "BANK0", "BANK1")
+            for lab in range(4):
+                reads.record(0, lab)
+        reads.drain(run.t + symbol - 300)
+
+    def slot4(sym, marker):
+        ahb.wait(marker)
+        if sym == 8:
+            read_status(run, "SLOT", "BANK0", "BANK1", "NUM_COUNTS", "FLOOR")
+            reads.grid(1, indices[100:200])
+        reads.drain(run.t + symbol - 300)
+
+    for k, hook in enumerate((slot0, slot1, slot2, slot3, slot4)):
+        if k == 3:
+            # the host learnt the slot number 9 and set it
+            carrier.ns = 9
+        emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=hook)
+        require(not reads.items, "reads of slot %d done in it" % k)
+    run.idle(rm.REC_LIMIT + 200)
+    tail = run.marker()
+    ahb.wait(tail)
+    read_status(run, "SLOT", "BANK0", "BANK1", "FLOOR", "NUM_COUNTS")
+    for lab in range(6):
+        read_record(run, 0, lab)
+    read_grid(run, 0, indices)
+    read_grid(run, 1, indices[::7])
+    run.end()
+    require(run.block.slot_meta[4]["ns"] == 9, "SLOT_SET applied at the next slot marker")
+    require(run.block.slot_meta[5]["matched_dmrs"] > 0, "the write after COMMIT stays out of it")
+
+
+def run_backpressure(run):
+    nprb = 16
+    slot_len = 14 * (12 * nprb + GAP30)
+    carrier = Carrier(ns=2)
+    start(run, regs(nprb30=nprb, slot_set=2, slot_len=slot_len))
+    run.ready(1)
+    users = [User.rect(range(p, p + 1), range(s, s + 2), NIDS[(p + s) % 4], 3000)
+             for p in range(0, 16, 2) for s in range(0, 14, 4)]
+    cycles = short_cycles(nprb, GAP30)
+    plan = {(2, 10): 2, (4, 3): 0, (6, 0): 1, (7, 10): 2, (10, 2): 0, (11, 0): 1}
+    for k in range(13):
+        def on_symbol(sym, marker, k=k):
+            if (k, sym) in plan:
+                run.ready(plan[(k, sym)])
+            run.ahb.wait(marker)
+            if sym == 12:
+                read_status(run, "DROPPED_RECORDS", "BANK0", "BANK1")
+                for lab in range(3):
+                    read_record(run, (k + 1) % 2, lab)
+
+        emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=on_symbol)
+    run.ready(0)
+    run.end()
+    dropped = run.block.counters["DROPPED_RECORDS"]
+    per_slot = run.block.slot_meta[3]["records"]
+    require(dropped == (per_slot - 1) + (per_slot - 1) + per_slot, "drops of slots 2, 7 and 8, got %d" % dropped)
+
+
+def run_resets(run):
+    nprb = 16
+    slot_len = 14 * (12 * nprb + GAP30)
+    reset_cycles = 20
+    carrier = Carrier(ns=6)
+    config = regs(nprb30=nprb, slot_set=6, slot_len=slot_len)
+    start(run, config)
+    ahb = run.ahb
+    users = [User.rect(range(1, 7), range(14), NIDS[0], 3000), User.rect(range(9, 15), range(2, 12), NIDS[3], 3000)]
+    cycles = short_cycles(nprb, GAP30)
+
+    def watch(sym, marker):
+        ahb.wait(marker)
+        read_status(run, "SLOT", "FLOOR")
+
+    def recommit(ns):
+        ahb.write(rm.REG_SLOT_SET, 0x100 | ns)
+        ahb.commit()
+
+    def after_sample_reset(ns):
+        marker = run.marker()
+        ahb.wait(marker)
+        # first access after the reset: ERROR while the handshake still sees the reset
+        read_status(run, "FLOOR", "MARKER_ERRORS", "BANK0")
+        read_grid(run, 0, [0])
+        read_record(run, 1, 0)
+        run.idle(300)
+        marker = run.marker()
+        ahb.wait(marker)
+        read_status(run, "FLOOR", "SLOT", "BANK0", "BANK1")
+        recommit(ns)
+
+    for k in range(2):
+        emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+
+    # rst_n alone in mid-symbol, AHB reading across it
+    def mid_slot(sym, marker):
+        ahb.wait(marker)
+        if sym == 4:
+            read_status(run, "FLOOR", "BANK0")
+
+    def cut_by_reset():
+        # configuration accesses are served while the sample domain is in reset
+        marker = run.marker()
+        ahb.wait(marker)
+        ahb.write(rm.REG_CTRL, 0)
+        ahb.read(rm.REG_CTRL)
+        ahb.read(rm.REG_NID0)
+        run.reset(reset_cycles)
+        after_sample_reset(carrier.ns + 1)
+
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=mid_slot, interrupt=(5, 100, cut_by_reset))
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+
+    # hresetn alone inside a commit and just after a read
+    def host_reset(sym, marker):
+        ahb.wait(marker)
+        if sym == 3:
+            ahb.commit()
+            ahb.hreset(HRESET_CYCLES)
+            ahb.read(rm.REG_ID)
+            ahb.read(rm.REG_NPRB)
+            ahb.read(rm.REG_NID0)
+            read_status(run, "FLOOR", "SLOT")
+        if sym == 7:
+            read_status(run, "BANK0")
+            ahb.hreset(HRESET_CYCLES)
+            read_status(run, "BANK1")
+            ahb.configure(regs(nprb30=nprb, slot_set=carrier.ns + 1, slot_len=slot_len))
+            ahb.commit()
+        if sym == 11:
+            ahb.read(rm.REG_NID0)
+            read_status(run, "SLOT")
+
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=host_reset)
+
+    # both resets together in a symbol gap
+    def both(sym, marker):
+        ahb.wait(marker)
+        if sym == 7:
+            ahb.hreset(HRESET_CYCLES)
+            run.reset(reset_cycles)
+            run.idle(2)
+            after = run.marker()
+            ahb.wait(after)
+            ahb.read(rm.REG_ID)
+            read_status(run, "FLOOR")
+            ahb.configure(regs(nprb30=nprb, slot_set=carrier.ns + 1, slot_len=slot_len))
+            ahb.commit()
+
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=both)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+
+    # rst_n while the last slot's records leave
+    def during_records(sym, marker):
+        ahb.wait(marker)
+        if sym == 13:
+            run.idle(40)
+            run.reset(reset_cycles)
+            after_sample_reset(carrier.ns + 1)
+
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=during_records)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+
+    # rst_n in a symbol gap, with reads running into it
+    def in_gap(sym, marker):
+        ahb.wait(marker)
+        if sym == 4:
+            for _ in range(3):
+                read_status(run, "MBIST", "FIND_ERRORS")
+                read_grid(run, 1, [5])
+            run.idle(40)
+            run.reset(reset_cycles)
+            run.idle(400)
+            after_sample_reset(carrier.ns + 1)
+
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=in_gap)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    run.end()
+    require(sum(1 for t in run.block.tags if t[0] == "X") == 5, "five resets of the sample domain")
+
+
+def run_mbist(run):
+    # the bench starts March C- once this reset has settled and reads status MBIST when it ends
+    run.reset(RESET_CYCLES)
+    run.ahb.hreset(HRESET_CYCLES)
+    run.idle(64)
+    marker = run.marker()
+    run.ahb.wait(marker)
+    run.ahb.read(rm.REG_ID)
+    run.ahb.read(status_addr("FIND_ERRORS"))
+    run.idle(20000)
+    run.end(tail=0)
+    # flags [14:0] of status MBIST and mbist_fail: no macro fails
+    run.mbist = ["F %04x %x" % (0, 0)]
+
+
+def run_noise(run):
+    nprb = 24
+    slot_len = 14 * (12 * nprb + GAP30)
+    carrier = Carrier(ns=10)
+    start(run, regs(nprb30=nprb, nf_lock=16, nf_step=0x60, slot_set=10, slot_len=slot_len))
+    cycles = short_cycles(nprb, GAP30)
+    half = [User.rect(range(2, 8), range(14), NIDS[0], 3000), User.rect(range(14, 20), range(14), NIDS[1], 3000)]
+    full = [User.rect(range(0, 12), range(14), NIDS[2], 5000), User.rect(range(12, 24), range(14), NIDS[3], 5000)]
+    step = [User.rect(range(2, 8), range(14), NIDS[0], 5000), User.rect(range(14, 20), range(14), NIDS[1], 5000)]
+    loud = int(round(SIGMA * 10 ** 0.5))
+    plan = [(half, SIGMA), (half, SIGMA), (full, SIGMA), (half, SIGMA)]
+    plan += [(step, loud)] * 4 + [((), loud), (half, SIGMA), (half, SIGMA)]
+    floors = []
+    for k, (users, sigma) in enumerate(plan):
+        def on_symbol(sym, marker):
+            run.ahb.wait(marker)
+            if sym in (0, 6, 13):
+                read_status(run, "FLOOR")
+            if sym == 10:
+                read_status(run, "NUM_COUNTS", "BANK0", "BANK1")
+
+        emit_slot(run, carrier, nprb, users, sigma=sigma, cycles=cycles, on_symbol=on_symbol)
+        floors.append(run.block.noise.floor)
+    run.end()
+    empty = slot_records(run, 9)
+    require(len(empty) == 1 and empty[0][0] >> 62 == rm.KIND_EMPTY, "noise-only slot gives one EMPTY record")
+    require(len(slot_records(run, 3)) == 1, "fully loaded carrier is one occupied region")
+    require(floors[2] == floors[1], "floor holds under a full load shorter than NF_LOCK_SYMS: %s" % floors)
+    require(floors[7] > 5 * floors[3], "floor recovers after the noise step: %s" % floors)
+
+
+def run_markers(run):
+    nprb = 16
+    carrier = Carrier(ns=0)
+    # timer at 30,000 cycles: after a slot of 16,856 or 25,156, before a lost marker's 33,712
+    start(run, regs(nprb30=nprb, slot_set=7, slot_len=20000))
+    cycles = short_cycles(nprb, GAP30)
+    users = [User.rect(range(1, 6), range(14), NIDS[0], 3000),
+             User.rect(range(9, 14), list(range(0, 6)) + list(range(8, 14)), NIDS[1], 3000)]
+
+    def watch(sym, marker):
+        run.ahb.wait(marker)
+        if sym == 10:
+            read_status(run, "SLOT", "MARKER_ERRORS")
+
+    def set_slot(sym, marker):
+        watch(sym, marker)
+        if sym == 4:
+            run.ahb.write(rm.REG_SLOT_SET, 0x100 | (carrier.ns + 1))
+            run.ahb.commit()
+
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    # early slot marker after ten symbols
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch, symbols=10)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=set_slot)
+    # symbol 6 cut short by the next re_sym_start
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch, cut={6: 12 * 7 + 5})
+    # one element past the end of symbol 3
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch, extra={3: 1})
+    # late marker: a symbol after symbol 13
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch, late_symbol=1)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    # lost slot marker
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch, slot_marker=False)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    # records of this slot may take 8,192 cycles, and the short slot brings its half back early
+    emit_slot(run, carrier, nprb, users, cycles=cycles[:13] + [cycles[13] + 8300], on_symbol=watch)
+    # slot shorter than 1,024 cycles: the next one has no references
+    emit_slot(run, carrier, nprb, users, cycles=[12 * nprb + 600] * 14, on_symbol=watch, symbols=1)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    run.idle(rm.REC_LIMIT + 200)
+    tail = run.marker()
+    run.ahb.wait(tail)
+    read_status(run, "MARKER_ERRORS", "FIND_ERRORS", "BANK0", "BANK1")
+    run.end()
+    meta = run.block.slot_meta
+    require(meta[3]["error"] and meta[5]["error"] and meta[6]["error"], "marker errors flag their slots")
+    require(meta[9]["ns"] == (meta[8]["ns"] + 2) % 20, "slot number right after the lost marker")
+    require(meta[11]["end"] - meta[11]["start"] < rm.REF_MIN_SLOT, "a slot shorter than 1,024 cycles")
+    require(meta[12]["matched_dmrs"] == 0 and meta[13]["matched_dmrs"] > 0, "short slot leaves no references")
+
+
+def equivalent_prbs(ns, sym, nid, others, prbs):
+    """PRBs where another candidate's six DMRS points equal nid's up to a common rotation (same metric)."""
+    s_i, s_q = gold.reference(nid, ns, sym)
+    found = []
+    for other in others:
+        o_i, o_q = gold.reference(other, ns, sym)
+        for p in prbs:
+            a = [complex(s_i[6 * p + j], s_q[6 * p + j]) for j in range(6)]
+            b = [complex(o_i[6 * p + j], o_q[6 * p + j]) for j in range(6)]
+            if any(all(x * rot == y for x, y in zip(a, b)) for rot in (1, 1j, -1, -1j)):
+                found.append((other, p))
+    return found
+
+
+def run_votes(run):
+    # first slot number whose third slot keeps every DMRS cell of the majority user on its own candidate
+    candidates = NIDS[:run.block.n_cand]
+    for first in range(20):
+        ns = (first + 2) % 20
+        clash = (equivalent_prbs(ns, 2, NIDS[1], [n for n in candidates if n != NIDS[1]], range(273))
+                 + equivalent_prbs(ns, 11, NIDS[1], [n for n in candidates if n != NIDS[1]], range(127))
+                 + equivalent_prbs(ns, 11, NIDS[0], [n for n in candidates if n != NIDS[0]], range(127, 273)))
+        if not clash:
+            break
+    require(not clash, "a slot number without equivalent DMRS points")
+    carrier = Carrier(ns=first)
+    start(run, regs(energy_shift=20, slot_set=first))
+    cycles = short_cycles(273, GAP30)
+    full_scale = [User.rect(range(273), range(14), NIDS[0], FULL_SCALE)]
+    bridge = User.cells([(s, 120) for s in range(9, 14)], NIDS[1], 8000)
+    # two users of different IDs, apart until PRB 120 joins them at symbol 9
+    adjacent = [User.rect(range(20, 120), range(14), NIDS[0], 8000),
+                User.rect(range(121, 181), range(14), NIDS[1], 8000), bridge]
+    # 400 cells voting 1, then 146 voting 0
+    majority = [User.rect(range(273), range(14), NIDS[1], 8000), User.rect(range(127, 273), [11], NIDS[0], 8000)]
+
+    def shift16(sym, marker):
+        run.ahb.wait(marker)
+        if sym == 6:
+            run.ahb.write(rm.REG_THR, 0x40 | (0x30 << 8) | (16 << 16))
+            run.ahb.commit()
+        if sym == 9:
+            read_status(run, "FLOOR", "NUM_COUNTS")
+
+    def watch(sym, marker):
+        run.ahb.wait(marker)
+        if sym == 9:
+            read_status(run, "FLOOR", "NUM_COUNTS")
+            for lab in range(3):
+                read_record(run, (run.block.par + 1) % 2, lab)
+
+    emit_slot(run, carrier, 273, full_scale, sigma=300, cycles=cycles, on_symbol=watch)
+    emit_slot(run, carrier, 273, adjacent, cycles=cycles, on_symbol=watch)
+    emit_slot(run, carrier, 273, majority, cycles=cycles, on_symbol=shift16)
+    emit_slot(run, carrier, 273, full_scale, sigma=300, cycles=cycles, on_symbol=watch)
+    run.idle(rm.REC_LIMIT + 200)
+    tail = run.marker()
+    run.ahb.wait(tail)
+    for lab in range(2):
+        read_record(run, 1, lab)
+    run.end()
+    vote = slot_records(run, 3)[0]
+    require((vote[0] >> 15) & 7 == 1 and (vote[1] >> 34) & 0x3FF == 254, "400 votes for 1 then 146 for 0 give 1")
+    merged = slot_records(run, 2)
+    require(len(merged) == 2 and merged[1][0] >> 62 == rm.KIND_MAP, "adjacent users join in one region")
+
+
+RUNS = {
+    "full": run_full,
+    "virus": run_virus,
+    "numerology": run_numerology,
+    "labels": run_labels,
+    "ahb": run_ahb,
+    "backpressure": run_backpressure,
+    "resets": run_resets,
+    "mbist": run_mbist,
+    "noise": run_noise,
+    "markers": run_markers,
+    "votes": run_votes,
+}
+
+SEEDS = {name: index + 1 for index, name in enumerate(RUNS)}
