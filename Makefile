@@ -1,0 +1,88 @@
+# holyoke_rgm: synthesis, floorplan and placement.
+# A stage runs again only when the SHA-256 of its inputs changes; outputs stay under build/.
+
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+
+RTL_LIST ?= rtl/files.f
+SIGNOFF = /usr/local/bin/signoff
+SIGNOFF_CONFIG ?= signoff/holyoke_rgm.toml
+SDC_FILES = $(wildcard constraints/*.sdc)
+
+SYNTH_DIR = build/synth
+ORFS_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS_LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS_OBJECTS = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+PLACED_DEF = $(ORFS_RESULTS)/placed.def
+
+# sources of the list: one a line, comments and include folders aside, relative to the project's root
+RTL_SOURCES = $(shell test -f $(RTL_LIST) && sed -e 's#//.*##' -e 's/\#.*//' $(RTL_LIST) | awk 'NF && $$1 !~ /^[-+]/ { print $$1 }')
+
+.PHONY: all synth floorplan place early check-floorplan clean FORCE
+all: place
+
+# CONTENT HASHES
+# $(call hash_of,STAMP,FILES,SETTINGS): STAMP is rewritten only when the hash of FILES and SETTINGS changes
+define hash_of
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@test -f $(RTL_LIST) || { echo "no file list $(RTL_LIST)"; exit 1; }
+	$(call hash_of,$@,$(RTL_LIST) $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(SYNTH_TECH_LEF),$(SYNTH_SETTINGS) $(shell $(GATESYN) --version))
+
+$(SYNTH_DIR)/holyoke_rgm.v $(SYNTH_DIR)/counts.txt &: $(SYNTH_DIR)/inputs.sha256
+	rm -f $(SYNTH_DIR)/holyoke_rgm.v $(SYNTH_DIR)/counts.txt
+	cd $(SYNTH_DIR) && /usr/bin/time -f 'synth: %e s' \
+	  $(call gatesyn_synth,$(abspath tools/synth.tcl),$(abspath $(RTL_LIST)),$(abspath constraints/func.sdc),.) \
+	  2>&1 | tee synth.log
+	cat $(SYNTH_DIR)/counts.txt
+
+synth: $(SYNTH_DIR)/holyoke_rgm.v $(SYNTH_DIR)/counts.txt
+
+# FLOORPLAN
+FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl
+
+$(WORK_HOME)/floorplan.sha256: $(SYNTH_DIR)/holyoke_rgm.v FORCE
+	$(call hash_of,$@,$(SYNTH_DIR)/holyoke_rgm.v $(SDC_FILES) $(FLOORPLAN_SCRIPTS) tools/tools.mk,$(shell $(LAYPNR) -version))
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(WORK_HOME)/floorplan.sha256
+	rm -rf $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS) $(ORFS_OBJECTS)
+	/usr/bin/time -f 'floorplan: %e s' $(ORFS) floorplan
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+# PLACE
+# global placement, the scan stitch, then the stock resize and detailed placement
+PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/report_place.tcl
+
+$(WORK_HOME)/place.sha256: $(WORK_HOME)/floorplan.sha256 FORCE
+	$(call hash_of,$@,$(WORK_HOME)/floorplan.sha256 $(PLACE_SCRIPTS),place)
+
+$(PLACED_DEF): $(WORK_HOME)/place.sha256 $(ORFS_RESULTS)/2_floorplan.odb
+	rm -f $(ORFS_RESULTS)/3_* $(ORFS_LOGS)/3_* $(PLACED_DEF)
+	/usr/bin/time -f 'place: %e s' $(ORFS) do-place
+	$(call orfs_run,$(abspath flow/report_place.tcl),3_9_report_place)
+
+place: $(PLACED_DEF)
+
+# EARLY SIGN-OFF
+# the lead's configuration, on the placed layout
+early: $(PLACED_DEF)
+	@test -f $(SIGNOFF_CONFIG) || { echo "no sign-off configuration $(SIGNOFF_CONFIG)"; exit 1; }
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# FLOORPLAN CHECK
+check-floorplan: $(PLACED_DEF)
+	$(call orfs_run,$(abspath flow/check_floorplan.tcl),3_9_check_floorplan)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(WORK_HOME)
