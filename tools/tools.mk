@@ -16,9 +16,14 @@ SYNTH_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 SYNTH_SETTINGS = $(GATESYN) $(TOOL_THREADS) $(SYNTH_DONT_USE)
 
 # gatesyn SCRIPT LIST SDC OUT_DIR
-gatesyn_synth = $(GATESYN) $(1) $(2) $(3) $(4) $(TOOL_THREADS) $(SYNTH_TECH_LEF) '$(SYNTH_DONT_USE)' $(SYNTH_LIBS)
+# versions, part of each stage's content hash
+SYNTH_VERSION = $(shell $(GATESYN) --version)
+PNR_VERSION = $(shell $(LAYPNR) -version)
+
+synth_run = $(GATESYN) $(1) $(2) $(3) $(4) $(TOOL_THREADS) $(SYNTH_TECH_LEF) '$(SYNTH_DONT_USE)' $(SYNTH_LIBS)
 
 # PLACE AND ROUTE
+export OPENROAD_EXE = $(LAYPNR)
 # the stock flow with laypnr as OpenROAD; its variables are in flow/config.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk)
 # a laypnr script in the flow's environment
