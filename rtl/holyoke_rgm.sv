@@ -1,6 +1,6 @@
 // Resource-grid and user-allocation mapper: ports, units, reset synchronisers and the tag output pipeline.
 module holyoke_rgm #(
-  parameter int N_CAND = 4
+  parameter int N_CAND = 2
 ) (
   input  logic        clk_smp,
   input  logic        hclk,
