@@ -3,7 +3,7 @@ import bisect
 import float20
 import gold
 
-N_CAND = 4
+N_CAND = 2
 TAG_LAT = 16
 FIND_MAX = 6
 GRID_STRIDE = 273
