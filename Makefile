@@ -23,7 +23,7 @@ PLACED_DEF = $(ORFS_RESULTS)/placed.def
 # sources of the list: one a line, comments and include folders aside, relative to the project's root
 RTL_SOURCES = $(shell test -f $(RTL_LIST) && sed -e 's#//.*##' -e 's/\#.*//' $(RTL_LIST) | awk 'NF && $$1 !~ /^[-+]/ { print $$1 }')
 
-.PHONY: all synth floorplan place early check-floorplan clean FORCE
+.PHONY: all synth floorplan place early check-floorplan clean FORCE model-test vectors bench function ci
 all: place
 
 # CONTENT HASHES
@@ -37,12 +37,12 @@ endef
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@test -f $(RTL_LIST) || { echo "no file list $(RTL_LIST)"; exit 1; }
-	$(call hash_of,$@,$(RTL_LIST) $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(SYNTH_TECH_LEF),$(SYNTH_SETTINGS) $(shell $(GATESYN) --version))
+	$(call hash_of,$@,$(RTL_LIST) $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(SYNTH_TECH_LEF),$(SYNTH_SETTINGS) $(SYNTH_VERSION))
 
 $(SYNTH_DIR)/holyoke_rgm.v $(SYNTH_DIR)/counts.txt &: $(SYNTH_DIR)/inputs.sha256
 	rm -f $(SYNTH_DIR)/holyoke_rgm.v $(SYNTH_DIR)/counts.txt
 	cd $(SYNTH_DIR) && /usr/bin/time -f 'synth: %e s' \
-	  $(call gatesyn_synth,$(abspath tools/synth.tcl),$(abspath $(RTL_LIST)),$(abspath constraints/func.sdc),.) \
+	  $(call synth_run,$(abspath tools/synth.tcl),$(abspath $(RTL_LIST)),$(abspath constraints/func.sdc),.) \
 	  2>&1 | tee synth.log
 	cat $(SYNTH_DIR)/counts.txt
 
@@ -52,7 +52,7 @@ synth: $(SYNTH_DIR)/holyoke_rgm.v $(SYNTH_DIR)/counts.txt
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl
 
 $(WORK_HOME)/floorplan.sha256: $(SYNTH_DIR)/holyoke_rgm.v FORCE
-	$(call hash_of,$@,$(SYNTH_DIR)/holyoke_rgm.v $(SDC_FILES) $(FLOORPLAN_SCRIPTS) tools/tools.mk,$(shell $(LAYPNR) -version))
+	$(call hash_of,$@,$(SYNTH_DIR)/holyoke_rgm.v $(SDC_FILES) $(FLOORPLAN_SCRIPTS) tools/tools.mk,$(PNR_VERSION))
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(WORK_HOME)/floorplan.sha256
 	rm -rf $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS) $(ORFS_OBJECTS)
@@ -83,6 +83,33 @@ early: $(PLACED_DEF)
 # FLOORPLAN CHECK
 check-floorplan: $(PLACED_DEF)
 	$(call orfs_run,$(abspath flow/check_floorplan.tcl),3_9_check_floorplan)
+
+# MODEL AND BENCH
+MODEL_SOURCES = $(wildcard model/*.py)
+VECTOR_DIR = build/vectors
+
+model-test:
+	python3 -m unittest discover -s model/tests
+
+$(VECTOR_DIR)/inputs.sha256: FORCE
+	$(call hash_of,$@,$(MODEL_SOURCES),vectors)
+
+$(VECTOR_DIR)/done: $(VECTOR_DIR)/inputs.sha256
+	python3 model/gen_vectors.py $(VECTOR_DIR)
+	touch $@
+
+vectors: $(VECTOR_DIR)/done
+
+# the bench on the RTL through the sign-off tool
+bench: vectors
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# bench, coverage and mutants, each in a folder of its own
+function: vectors
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# LANDING CHECK
+ci: model-test function check-floorplan early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(WORK_HOME)

@@ -30,8 +30,9 @@ DR-07 A reset of one domain alone leaves the toggle pairs   high     each reset 
                                                                      sample domain is in reset
 DR-08 A numerology switch applied one slot early; wrong     high     nsb at slot n+1, geometry and references at n+2,     +test=numerology, 30 to 60 to 30 kHz       open
       references after it                                            fill in the new numerology
-DR-09 Bridged strips build a 12-hop union-find chain        high     larger root under smaller, flattening in each gap,   +test=labels, bridged strips; find bound   open
-                                                                     left root in a register                              (see DR-15)
+DR-09 Bridged strips build a 12-hop union-find chain        high     larger root under smaller, flattening in each gap,   +test=labels, bridged strips and           open
+                                                                     left root in a register; finds over FIND_MAX reads   staircase; FIND_ERRORS read as 0
+                                                                     are counted as errors
 DR-10 The overflow label aliases label 255                  medium   labels 0 to 254, 255 reserved, never in a union      +test=labels, checkerboard                 open
 DR-11 A 3-bit vote counter picks the minority candidate     medium   Boyer-Moore counter of 10 bits                       +test=votes                                open
 DR-12 An empty slot sends no rec_last                       medium   one EMPTY record with rec_last                       +test=noise, empty slot                    open
@@ -47,23 +48,19 @@ Second round
 ===== ===================================================== ======== ==================================================== ========================================== ========
 Id    Failing case                                          Severity Fix                                                  Test or run                                State
 ===== ===================================================== ======== ==================================================== ========================================== ========
-DR-15 Within one symbol, a run whose root falls three       high     find limited to FIND_MAX reads; a longer find labels +test=labels, staircase                    open
-      times (labels 5, 4, 3, 2 above a full row) leaves              the cell 255 and counts a find error; the model
-      a label three hops from its root, so the two-hop               predicts it exactly
-      bound after flattening does not hold
-DR-16 The block never learns its slot in the frame, so      high     SLOT_SET register loads n_s at a slot marker; a      +test=markers, lost marker and SLOT_SET    open
+DR-15 The block never learns its slot in the frame, so      high     SLOT_SET register loads n_s at a slot marker; a      +test=markers, lost marker and SLOT_SET    open
       references are off after a start mid-frame or a               slot timer advances n_s across a missed marker
       lost marker
-DR-17 Tag and grid labels cannot be tied to records after   high     two-beat records carry the label; a MAP record for   +test=full and +test=labels, record order  open
+DR-16 Tag and grid labels cannot be tied to records after   high     two-beat records carry the label; a MAP record for   +test=full and +test=labels, record order  open
       a merge                                                        every merged label; record window by label           and AHB record window
-DR-18 After a 10 dB noise rise every PRB is occupied and    high     after NF_LOCK_SYMS symbols with no unoccupied PRB    +test=noise, noise step                    open
+DR-17 After a 10 dB noise rise every PRB is occupied and    high     after NF_LOCK_SYMS symbols with no unoccupied PRB    +test=noise, noise step                    open
       the floor never rises again                                    the floor rises by NF_STEP toward the lowest PRB
-DR-19 A false switch (new IDs, same occupancy) is never     high     PROBATION after a switch: return after NUM_TIMEOUT   +test=numerology, false switch             open
+DR-18 A false switch (new IDs, same occupancy) is never     high     PROBATION after a switch: return after NUM_TIMEOUT   +test=numerology, false switch             open
       undone                                                         slots without NUM_M matched; ID or DMRS change
                                                                      disarms
-DR-20 A 60 to 30 kHz switch can land mid-slot               high     at 60 kHz the pulse comes only at an odd slot's      +test=numerology, odd-slot rule            open
+DR-19 A 60 to 30 kHz switch can land mid-slot               high     at 60 kHz the pulse comes only at an odd slot's      +test=numerology, odd-slot rule            open
                                                                      start, override too
-DR-21 A reset of one domain clears flops of the running     high     the other domain's copy is synchronised at           +test=resets; crossings check after layout open
+DR-20 A reset of one domain clears flops of the running     high     the other domain's copy is synchronised at           +test=resets; crossings check after layout open
       domain asynchronously                                          assertion and release and clears only
                                                                      synchronously; minimum reset 8 hclk cycles
 ===== ===================================================== ======== ==================================================== ========================================== ========

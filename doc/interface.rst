@@ -183,7 +183,12 @@ candidate passes when
 ``M(best) x 256 > (E >> 6) x CORR_THR``.
 
 ``cand`` is ``best`` if the symbol is a DMRS symbol, the slot's references
-are valid and the candidate passes, and 7 otherwise. A slot's references are
+are valid, the symbol is ready and the candidate passes, and 7 otherwise.
+A DMRS symbol is ready when it follows a complete symbol of the same slot
+and its first element comes at least 2 x N_CAND + 4 cycles after that
+symbol's last element, so that its first references are fetched in the gap.
+Under the input contract every DMRS symbol is ready; after a marker error it
+may not be. A slot's references are
 valid unless it is the first slot after a reset of the sample domain, or
 the slot before it lasted less than 1,024 cycles (the Gold generator fills
 them in the first 1,024 cycles of the slot before).
@@ -241,11 +246,13 @@ straight at its root. This does not change any root; it bounds the work of
 the next symbol.
 
 Find bound. The find of an upper neighbour reads the table once per hop, and
-reads at most FIND_MAX entries. The labels written in the previous symbol are
-at most one hop from their roots after flattening, and each union in the
-current symbol can lengthen a path by one. A find that would need more than
+reads at most FIND_MAX entries. A read counts each node from the upper label
+to its root, the root included. With the flattening after every symbol, no
+find needed more than 3 reads in the model's search over every 4 x 5 grid and
+200,000 random grids of up to 16 x 8 cells, so FIND_MAX leaves margin. A find that would need more than
 FIND_MAX reads labels the cell 255 instead, increments FIND_ERRORS and sets
-the slot's error flag. Each PRB's labeling work ends within the 12 cycles of
+the slot's error flag. Such a cell also counts in OVERFLOW_CELLS and sets the
+slot's overflow flag, as every cell labeled 255 does. Each PRB's labeling work ends within the 12 cycles of
 the PRB's own elements plus TAG_LAT.
 
 The overflow label. A cell that needs a new label when none is left takes 255.

@@ -101,7 +101,12 @@ foreach inst $macros {
   if {!$found} { lappend unhaloed [$inst getName] }
 }
 figure "macros with a 10 um halo" "[expr {[llength $macros] - [llength $unhaloed]}] of [llength $macros]" [expr {![llength $unhaloed]}]
-figure "soft blockages in channels" $soft [expr {$soft >= 7}]
+# six channels and mouths of the grid store and the south pairs, one mouth per facing reference-store pair
+set facing_pairs 0
+foreach inst $macros {
+  if {[regexp {g_rs\\?\[([0-9]+)\\?\]} [$inst getName] -> index] && $index % 2} { incr facing_pairs }
+}
+figure "soft blockages in channels" "$soft of [expr {6 + $facing_pairs}]" [expr {$soft >= 6 + $facing_pairs}]
 set inside 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue

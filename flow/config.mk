@@ -8,12 +8,11 @@ export DESIGN_NAME = holyoke_rgm
 export DESIGN_NICKNAME = holyoke_rgm
 export WORK_HOME = $(PROJECT_DIR)/build/flow
 
-# TOOLS
-export OPENROAD_EXE = /usr/local/bin/laypnr
+# THREADS
 export NUM_CORES = 4
 
 # NETLIST AND CONSTRAINTS
-# gatesyn's netlist; the flow times the func mode
+# the synthesized netlist; the flow times the func mode
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/holyoke_rgm.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # SDC_FILE is unset by the clock tree step, which sources this one again
