@@ -1,0 +1,151 @@
+#!/bin/sh
+set -u
+
+usage() {
+  echo "usage: tools/run_bench.sh [-s verilator|poppy] [-n NETLIST] [TEST ...]" >&2
+  echo "  -s  simulator, verilator by default" >&2
+  echo "  -n  gate-level netlist in place of the RTL of rtl/files.f" >&2
+  echo "  TEST  bench runs by name (full, virus, ...); all runs of design.json by default" >&2
+  exit 2
+}
+
+cd "$(dirname "$0")/.." || exit 2
+root=$(pwd)
+
+# ARGUMENTS
+simulator=verilator
+netlist=""
+while getopts "s:n:h" option; do
+  case $option in
+    s) simulator=$OPTARG ;;
+    n) netlist=$OPTARG ;;
+    *) usage ;;
+  esac
+done
+shift $((OPTIND - 1))
+case $simulator in
+  verilator|poppy) ;;
+  *) usage ;;
+esac
+
+# DESIGN FILES
+if [ -z "${PDK_ROOT:-}" ]; then
+  echo "run_bench: PDK_ROOT is not set" >&2
+  exit 2
+fi
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+kit_models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+for model in $kit_models; do
+  if [ ! -f "$model" ]; then
+    echo "run_bench: kit model $model is missing" >&2
+    exit 2
+  fi
+done
+
+if [ -n "$netlist" ]; then
+  if [ ! -f "$netlist" ]; then
+    echo "run_bench: netlist $netlist is missing" >&2
+    exit 2
+  fi
+  design="$netlist"
+  level=netlist
+else
+  if [ ! -f rtl/files.f ]; then
+    echo "run_bench: rtl/files.f is missing" >&2
+    exit 2
+  fi
+  design="-f rtl/files.f"
+  level=rtl
+fi
+
+# RUNS
+runs_file=build/sim/$simulator.$level.runs
+mkdir -p build/sim/logs/$simulator.$level
+if [ $# -gt 0 ]; then
+  : > "$runs_file"
+  for test in "$@"; do
+    echo "+test=$test" >> "$runs_file"
+  done
+else
+  if ! python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$runs_file"; then
+    echo "run_bench: no bench plusargs in design.json" >&2
+    exit 2
+  fi
+fi
+if [ ! -s "$runs_file" ]; then
+  echo "run_bench: no run to do" >&2
+  exit 2
+fi
+
+# BUILD
+# The kit's cell and SRAM models need FUNCTIONAL; the bench's own timescale is 1ns/1ps
+build_dir=build/sim/$simulator.$level
+mkdir -p "$build_dir"
+if [ $simulator = verilator ]; then
+  x_options=""
+  if [ $level = netlist ]; then
+    x_options="--x-initial unique --x-assign unique"
+  fi
+  # shellcheck disable=SC2086
+  if ! verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps $x_options \
+         --top-module holyoke_rgm_tb -j 4 --Mdir "$build_dir" -o holyoke_rgm_tb \
+         $design $kit_models tb/holyoke_rgm_tb.sv > "$build_dir/build.log" 2>&1; then
+    tail -40 "$build_dir/build.log" >&2
+    echo "run_bench: Verilator build failed, see $build_dir/build.log" >&2
+    exit 1
+  fi
+fi
+
+# SIMULATION
+# Every run starts from the repository root, where the bench finds build/vectors/TEST/
+failures=0
+total_start=$(date +%s.%N)
+printf '%-32s %-6s %8s\n' run result seconds
+while read -r plusargs; do
+  [ -z "$plusargs" ] && continue
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log=build/sim/logs/$simulator.$level/$name.log
+  start=$(date +%s.%N)
+  if [ $simulator = verilator ]; then
+    rand_reset=""
+    if [ $level = netlist ]; then
+      rand_reset="+verilator+rand+reset+2"
+    fi
+    # shellcheck disable=SC2086
+    "$build_dir/holyoke_rgm_tb" $rand_reset $plusargs +period_ns=8.138 > "$log" 2>&1
+    status=$?
+  else
+    # shellcheck disable=SC2086
+    poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 --cache "$build_dir/cache" \
+      --top holyoke_rgm_tb $design $kit_models tb/holyoke_rgm_tb.sv $plusargs +period_ns=8.138 > "$log" 2>&1
+    status=$?
+  fi
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  # Verilator's own report lines start with '- ' and follow the bench's last line
+  last_line=$(grep -v '^- ' "$log" | grep -v '^[[:space:]]*$' | tail -1)
+  if [ $status -eq 0 ] && [ "$last_line" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    result=PASS
+  else
+    result=FAIL
+    failures=$((failures + 1))
+  fi
+  printf '%-32s %-6s %8.1f\n' "$name" "$result" "$seconds"
+  if [ $result = FAIL ]; then
+    grep -m 3 'check failed\|%Error\|ERROR' "$log" | sed 's/^/    /'
+  fi
+done < "$runs_file"
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf '%-32s %-6s %8.1f\n' total "" "$total"
+echo "logs in build/sim/logs/$simulator.$level"
+
+if [ $failures -gt 0 ]; then
+  echo "run_bench: $failures run(s) failed" >&2
+  exit 1
+fi
+exit 0
