@@ -2,9 +2,10 @@
 set -u
 
 usage() {
-  echo "usage: tools/run_bench.sh [-s verilator|poppy] [-n NETLIST] [TEST ...]" >&2
+  echo "usage: tools/run_bench.sh [-s verilator|poppy] [-n NETLIST] [-c N_CAND] [TEST ...]" >&2
   echo "  -s  simulator, verilator by default" >&2
   echo "  -n  gate-level netlist in place of the RTL of rtl/files.f" >&2
+  echo "  -c  RTL built at another candidate count, with vectors of that count (verilator)" >&2
   echo "  TEST  bench runs by name (full, virus, ...); all runs of design.json by default" >&2
   exit 2
 }
@@ -15,10 +16,12 @@ root=$(pwd)
 # ARGUMENTS
 simulator=verilator
 netlist=""
-while getopts "s:n:h" option; do
+candidates=""
+while getopts "s:n:c:h" option; do
   case $option in
     s) simulator=$OPTARG ;;
     n) netlist=$OPTARG ;;
+    c) candidates=$OPTARG ;;
     *) usage ;;
   esac
 done
@@ -62,6 +65,33 @@ else
   fi
   design="-f rtl/files.f"
   level=rtl
+fi
+
+# OTHER CANDIDATE COUNT
+# The bench sets no parameter, so the top's default is changed in a copy of the RTL,
+# and the runs start from a folder whose build/vectors holds that count's vectors.
+run_root=$root
+if [ -n "$candidates" ]; then
+  if [ $simulator != verilator ] || [ -n "$netlist" ]; then
+    usage
+  fi
+  level=rtl-ncand$candidates
+  copy=build/sim/$level
+  rm -rf "$copy"
+  mkdir -p "$copy/rtl" "$copy/root/build"
+  cp rtl/*.sv "$copy/rtl/"
+  sed -i "s/parameter int N_CAND = [0-9]*/parameter int N_CAND = $candidates/" "$copy/rtl/holyoke_rgm.sv"
+  if ! grep -q "parameter int N_CAND = $candidates" "$copy/rtl/holyoke_rgm.sv"; then
+    echo "run_bench: no N_CAND default in rtl/holyoke_rgm.sv" >&2
+    exit 2
+  fi
+  sed "s#^rtl/#$copy/rtl/#" rtl/files.f > "$copy/files.f"
+  design="-f $copy/files.f"
+  if ! python3 model/gen_vectors.py --n-cand "$candidates" "$copy/root/build/vectors" > "$copy/vectors.log" 2>&1; then
+    echo "run_bench: vectors for N_CAND $candidates failed, see $copy/vectors.log" >&2
+    exit 1
+  fi
+  run_root=$root/$copy/root
 fi
 
 # RUNS
@@ -118,7 +148,7 @@ while read -r plusargs; do
       rand_reset="+verilator+rand+reset+2"
     fi
     # shellcheck disable=SC2086
-    "$build_dir/holyoke_rgm_tb" $rand_reset $plusargs +period_ns=8.138 > "$log" 2>&1
+    (cd "$run_root" && "$root/$build_dir/holyoke_rgm_tb" $rand_reset $plusargs +period_ns=8.138) > "$log" 2>&1
     status=$?
   else
     # shellcheck disable=SC2086
