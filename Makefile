@@ -7,6 +7,7 @@ SHELL = /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
+include tools/eqcheck.mk
 
 RTL_LIST ?= rtl/files.f
 SIGNOFF = /usr/local/bin/signoff
@@ -23,7 +24,7 @@ PLACED_DEF = $(ORFS_RESULTS)/placed.def
 # sources of the list: one a line, comments and include folders aside, relative to the project's root
 RTL_SOURCES = $(shell test -f $(RTL_LIST) && sed -e 's#//.*##' -e 's/\#.*//' $(RTL_LIST) | awk 'NF && $$1 !~ /^[-+]/ { print $$1 }')
 
-.PHONY: all synth floorplan place early check-floorplan clean FORCE model-test vectors bench function ci
+.PHONY: all synth floorplan place early check-floorplan clean FORCE model-test vectors bench bench-ncand function ci
 all: place
 
 # CONTENT HASHES
@@ -84,6 +85,34 @@ early: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	$(call orfs_run,$(abspath flow/check_floorplan.tcl),3_9_check_floorplan)
 
+# PLACED NETLIST
+# the placed design as Verilog, scan flops and chains included
+.PHONY: placed-netlist eqcheck
+PLACED_NETLIST = $(ORFS_RESULTS)/placed.v
+
+$(WORK_HOME)/placed_netlist.sha256: $(PLACED_DEF) FORCE
+	$(call hash_of,$@,$(ORFS_RESULTS)/3_place.odb flow/write_placed_netlist.tcl,$(PNR_VERSION))
+
+$(PLACED_NETLIST): $(WORK_HOME)/placed_netlist.sha256
+	rm -f $@
+	$(placed_netlist_run)
+
+placed-netlist: $(PLACED_NETLIST)
+
+# EQUIVALENCE CHECK
+# the placed netlist against the RTL; only a proof of equivalence passes
+EQCHECK_DIR = build/eqcheck
+
+$(EQCHECK_DIR)/inputs.sha256: $(PLACED_NETLIST) FORCE
+	$(call hash_of,$@,$(RTL_LIST) $(RTL_SOURCES) $(PLACED_NETLIST) $(SYNTH_DIR)/holyoke_rgm.v $(SYNTH_LIBS) tools/eqcheck.mk tools/eqcheck_placed.sh tools/remove_output_port.py,$(EQCHECK_SETTINGS) $(EQCHECK_VERSION) $(SYNTH_VERSION))
+
+$(EQCHECK_DIR)/verdict.txt: $(EQCHECK_DIR)/inputs.sha256
+	rm -f $@
+	/usr/bin/time -f 'eqcheck: %e s' $(call eqcheck_run,$(EQCHECK_DIR),$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(RTL_SOURCES))
+
+eqcheck: $(EQCHECK_DIR)/verdict.txt
+	cat $<
+
 # MODEL AND BENCH
 MODEL_SOURCES = $(wildcard model/*.py)
 VECTOR_DIR = build/vectors
@@ -108,8 +137,13 @@ bench: vectors
 function: vectors
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# the bench at the other candidate counts that the design review asks for, outside the sign-off tool
+bench-ncand:
+	tools/run_bench.sh -c 4
+	tools/run_bench.sh -c 6
+
 # LANDING CHECK
 ci: model-test function check-floorplan early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(WORK_HOME)
+	rm -rf $(SYNTH_DIR) $(WORK_HOME) $(EQCHECK_DIR)
