@@ -56,7 +56,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # instantiated gates stay, also one that is always enabled
 set_dont_touch [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1"]
 
-synthesize
+# the inner stages guide the equivalence check of the placed netlist; they do not change the netlist
+synthesize -stages $out_dir/stages
 report_results
 write_netlist -flat -paths $out_dir/$top.v
 report_cell_usage -flat > $out_dir/cell_usage.txt

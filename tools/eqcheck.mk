@@ -1,0 +1,15 @@
+# eqcheck: its command and options for the placed netlist against the RTL.
+
+EQCHECK = /usr/local/bin/eqcheck
+EQCHECK_VERSION = $(shell $(EQCHECK) --version)
+# seconds; a proof that reaches it ends with no answer, which fails
+EQCHECK_WALL_S = 600
+EQCHECK_SETTINGS = $(EQCHECK) $(GATESYN) $(TOOL_THREADS) $(EQCHECK_WALL_S)
+
+# PLACED NETLIST
+# laypnr in the flow's environment: 3_place.odb to placed.v
+placed_netlist_run = $(call orfs_run,$(abspath flow/write_placed_netlist.tcl),3_10_placed_netlist)
+
+# EQUIVALENCE CHECK
+# eqcheck_run WORK_DIR PLACED_NETLIST STAGES_DIR SOURCES
+eqcheck_run = tools/eqcheck_placed.sh $(1) $(2) $(3) $(TOOL_THREADS) $(EQCHECK_WALL_S) $(GATESYN) $(EQCHECK) '$(SYNTH_LIBS)' $(4)
