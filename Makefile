@@ -143,7 +143,7 @@ bench-ncand:
 	tools/run_bench.sh -c 6
 
 # LANDING CHECK
-ci: model-test function check-floorplan early
+ci: model-test function check-floorplan early eqcheck
 
 clean:
 	rm -rf $(SYNTH_DIR) $(WORK_HOME) $(EQCHECK_DIR)
