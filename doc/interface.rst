@@ -34,6 +34,13 @@ hresetn   --        hclk domain reset, active low
 Each reset asserts asynchronously and releases through a two-flop
 synchroniser in its own domain. ``test_mode`` bypasses the synchronisers.
 
+Release timing. Edge r is the first rising edge of a domain's clock at which
+its reset pin is sampled high. The domain leaves reset after edge r+1, so the
+first cycle after the reset ends is the one that edge r+2 samples. An element
+or marker sampled at edge r+2 of clk_smp is taken; one sampled at edge r+1 or
+earlier is ignored. An AHB transfer whose address phase is sampled at edge
+r+2 of hclk is served.
+
 Each reset also reaches the other domain through a synchroniser that
 synchronises both its assertion and its release. The other domain uses the
 result only as a synchronous clear of its end of the crossings, so a domain

@@ -30,7 +30,7 @@ class Ahb:
         self.lo = 0.0
         self.hi = 0.0
         self.staging = config_reset(run.block.n_cand)
-        self.counts = {"W": 0, "R": 0, "P": 0, "S": 0, "I": 0, "H": 0}
+        self.counts = {"W": 0, "R": 0, "P": 0, "S": 0, "I": 0, "H": 0, "E": 0}
         self.modes = [0, 0, 0]
         self.read_max = READ_MAX
 
@@ -65,6 +65,15 @@ class Ahb:
             self.block.commit(self.lo, self.hi + CONFIG_MAX + COMMIT_CROSS, self.staging)
             # the load bit of SLOT_SET acts once
             self.staging[rgm_model.REG_SLOT_SET] &= 0x3F
+        self.lo += CONFIG_MIN
+        self.hi += CONFIG_MAX
+
+    def wrong_size(self, addr, data, size, write):
+        """A transfer of another size than 32 bits: ERROR, and a write changes nothing."""
+        if size == 2:
+            raise ModelError("hsize 2 is a 32-bit transfer")
+        self.lines.append("E %04x %08x %x %d" % (addr, data, size, write))
+        self.counts["E"] += 1
         self.lo += CONFIG_MIN
         self.hi += CONFIG_MAX
 
@@ -159,6 +168,17 @@ class Run:
         self.markers.append(self.t)
         self.lines.append("M %d" % index)
         return index
+
+    def invalid(self, flags, sample):
+        """One cycle with re_valid low, markers and data buses driven: the block takes none of them."""
+        self.lines.append("N %x %04x %04x %04x %04x" % (flags, sample[0] & 0xFFFF, sample[1] & 0xFFFF,
+                                                      sample[2] & 0xFFFF, sample[3] & 0xFFFF))
+        self.t += 1
+
+    def mbist_start(self, cycles):
+        """mbist_start high for cycles with mbist_en low: no March C- starts."""
+        self.lines.append("B %d" % cycles)
+        self.t += cycles
 
     def ready(self, mode):
         self.block.ready_mode(self.t, mode)

@@ -14,6 +14,8 @@ LABEL9_OVF = 0x1FF
 REC_LIMIT = 8192
 REF_MIN_SLOT = 1024
 SYMBOLS = 14
+# interface specification, section Clocks and resets: rst_n releases through a two-flop synchroniser
+RELEASE_CYCLES = 2
 
 KIND_USER = 0
 KIND_MAP = 1
@@ -608,6 +610,7 @@ class Block:
         self.switch_log = []
         self.delivery = Delivery()
         self.tl = {}
+        self.reset_end = 0
         self._clear_domain()
         for name in list(STATUS.values()):
             self.tl[name] = Timeline(self._status_value(name))
@@ -743,6 +746,8 @@ class Block:
         self.tl["sreset"].set(t, t + 16, True)
         self._publish(t, t + 16)
         self.now = t + length
+        # rst_n is first sampled high at cycle t + length; the domain takes inputs RELEASE_CYCLES later
+        self.reset_end = t + length + RELEASE_CYCLES
         self.tl["sreset"].set(t + length, t + length + 40, False)
 
     # STREAM
@@ -750,6 +755,9 @@ class Block:
     def element(self, t, flags, sample, marker=None):
         """One element with re_valid high at cycle t; returns (accepted, tag, slot_end, ended_early)."""
         self._advance(t)
+        if t < self.reset_end:
+            # the sample domain is still in reset: the element, and any marker on it, is not seen
+            return False, False, False, False
         sym_start = flags & 1
         slot_start = (flags & 2) and sym_start
         if not self.active:

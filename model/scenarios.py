@@ -119,9 +119,18 @@ def occupants_of(users, nprb, sym):
     return occupants
 
 
+def random_sample(run):
+    return tuple(run.rng.randrange(-32768, 32768) for _ in range(4))
+
+
 def emit_slot(run, carrier, nprb, users=(), sigma=SIGMA, cycles=None, on_symbol=None, symbols=14,
-              cut=None, extra=None, slot_marker=True, late_symbol=0, samples_of=None, interrupt=None):
-    """Send one slot of the carrier and advance its slot number; returns the marker of each symbol gap."""
+              cut=None, extra=None, slot_marker=True, late_symbol=0, samples_of=None, interrupt=None,
+              chain=None, strobe=False):
+    """Send one slot of the carrier and advance its slot number; returns the marker of each symbol gap.
+
+    chain: {symbol: elements}: the symbol stops after that many elements and the next one starts in the
+    next cycle. strobe: each gap holds cycles with re_valid low and markers high, the last one just
+    before the next symbol's first element."""
     if cycles is None:
         cycles = full_rate_cycles(carrier)
     ns = carrier.ns
@@ -139,6 +148,9 @@ def emit_slot(run, carrier, nprb, users=(), sigma=SIGMA, cycles=None, on_symbol=
             samples = synth_symbol(run.rng, nprb, occupants_of(users, nprb, sym), sigma, reference)
         if cut and sym in cut:
             samples = samples[:cut[sym]]
+        chained = chain is not None and sym in chain and sym < symbols - 1
+        if chained:
+            samples = samples[:chain[sym]]
         flags = 1
         if sym == 0 and slot_marker:
             flags = 3
@@ -153,17 +165,28 @@ def emit_slot(run, carrier, nprb, users=(), sigma=SIGMA, cycles=None, on_symbol=
             for _ in range(extra[sym]):
                 run.element(0, samples[-1])
             sent += extra[sym]
+        if chained:
+            continue
         if sym == symbols - 1 and late_symbol:
             run.idle(GAP60)
             run.symbol(samples[:late_symbol], 1)
             sent += GAP60 + late_symbol
         gap = cycles[sym] - sent
-        run.idle(MARK_AT)
+        if strobe:
+            run.invalid(1, random_sample(run))
+            run.idle(MARK_AT - 1)
+        else:
+            run.idle(MARK_AT)
         marker = run.marker()
         markers.append(marker)
         if on_symbol is not None:
             on_symbol(sym, marker)
-        run.idle(gap - MARK_AT)
+        if strobe:
+            run.invalid(2, random_sample(run))
+            run.idle(gap - MARK_AT - 2)
+            run.invalid(3, random_sample(run))
+        else:
+            run.idle(gap - MARK_AT)
     # the FFT follows nsb_mu at its next slot boundary
     switch = None
     for index, mu in run.block.nsb:
@@ -378,11 +401,19 @@ def run_virus(run):
         def on_symbol(sym, marker, k=k, bank=bank):
             # 100 reads a symbol keep the AHB busy; at the slowest answer it lags by under half a slot
             run.ahb.wait(marker)
+            reads = 100 if k else 40
+            if k >= 1:
+                # first word of the root label 0 right after one of label 1, which maps to it, while the
+                # flattening pass of every non-root label holds off the record window's merge-table reads
+                for _ in range(3):
+                    run.ahb.read(0x2000 | (bank << 12) | (1 << 4))
+                    run.ahb.read(0x2000 | (bank << 12))
+                reads -= 6
             if k >= 1 and sym == 3:
                 for lab in (0, 1, 2, 68, 135, 136, 137, 255):
                     read_record(run, bank, lab)
             cells = []
-            for _ in range(100 if k else 40):
+            for _ in range(reads):
                 cells.append(order[position[0] % len(order)])
                 position[0] += 37
             read_grid(run, bank, cells)
@@ -580,7 +611,29 @@ def run_ahb(run):
     read_grid(run, 1, [0])
     read_record(run, 0, 0)
     read_record(run, 1, 0)
-    run.idle(4000)
+    run.idle(1000)
+    # mbist_start pulsed with mbist_en low starts no March C-: status MBIST stays 0 and the slots below are served
+    run.mbist_start(8)
+    run.idle(1000)
+    marker = run.marker()
+    ahb.wait(marker)
+    read_status(run, "MBIST")
+    # transfers of another size than 32 bits answer ERROR, and a write of one changes nothing;
+    # the staged SLOT_SET load would show in status SLOT if the wrong-size COMMIT sent it
+    ahb.write(rm.REG_SLOT_SET, 0x100 | 17)
+    wrong = ((0, rm.REG_CTRL, 0x3, 1), (1, rm.REG_NID0, 0xBEEF, 1), (3, rm.REG_SLOT_SET, 0x1FF, 1),
+             (4, rm.REG_COMMIT, 0x1, 1), (5, rm.REG_COMMIT, 0x1, 1), (0, rm.REG_ID, 0, 0), (1, rm.REG_NPRB, 0, 0),
+             (3, status_addr("SLOT"), 0, 0), (6, 0x8000, 0, 0), (7, 0x2000, 0, 0), (4, 0x0030, 0, 0))
+    for size, addr, data, write in wrong:
+        ahb.wrong_size(addr, data, size, write)
+        ahb.read(rm.REG_ID)
+    require(ahb.counts["E"] == len(wrong), "every wrong-size transfer is in ahb.txt")
+    ahb.read(rm.REG_CTRL)
+    ahb.read(rm.REG_NID0)
+    ahb.write(rm.REG_SLOT_SET, 0x1)
+    ahb.read(rm.REG_SLOT_SET)
+    read_status(run, "SLOT", "MBIST")
+    run.idle(2000 - 8)
     users = [User.rect(range(2, 9), range(14), NIDS[0], 3000), User.rect(range(12, 22), range(1, 12), NIDS[1], 3500),
              User.rect(range(10, 11), range(5, 9), NIDS[2], 3000)]
     cycles = short_cycles(nprb, GAP30)
@@ -602,6 +655,13 @@ def run_ahb(run):
             # half 0 folding or readable
             read_record(run, 0, 0)
             read_grid(run, 1, [0])
+        if sym == 3:
+            # a grid read of the readable bank answers OKAY right after an ERROR read of the filling bank
+            for p in range(4):
+                read_grid(run, 1, [p])
+                read_grid(run, 0, [2 * 273 + 2 + p])
+            read_record(run, 1, 0)
+            read_grid(run, 0, [3 * 273 + 12])
         if sym == 7:
             read_status(run, "SLOT", "BANK0", "BANK1", "NUM_COUNTS")
             for lab in list(range(0, 5)) + [100, 254, 255]:
@@ -692,11 +752,58 @@ def run_backpressure(run):
                     read_record(run, (k + 1) % 2, lab)
 
         emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=on_symbol)
+
+    # rec_ready low from slot 13's end into slot 14: the record window reads other labels of slot 13
+    # while its second record waits for rec_ready
+    def window_while_held(sym, marker):
+        run.ahb.wait(marker)
+        if sym == 1:
+            half = run.block.par ^ 1
+            for lab in (3, 4, 6):
+                read_record(run, half, lab)
+        if sym == 5:
+            run.ready(0)
+            read_status(run, "DROPPED_RECORDS")
+
+    def hold_from(sym, marker):
+        if sym == 10:
+            run.ready(2)
+        run.ahb.wait(marker)
+
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=hold_from)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=window_while_held)
+
+    # rec_ready low from slot 15's end: slot 16's fold waits behind slot 15's records; slot 17 is one element,
+    # so slot 18 reuses slot 16's half while that fold is still queued, and all its records are dropped.
+    # rec_ready stays low until slot 19 has dropped slot 17's EMPTY record.
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=hold_from)
+    emit_slot(run, carrier, nprb, users, cycles=cycles)
+    queued = run.block.seq
+
+    def count_drops(sym, marker):
+        run.ahb.wait(marker)
+        if sym == 3:
+            read_status(run, "DROPPED_RECORDS")
+
+    def release(sym, marker):
+        run.ahb.wait(marker)
+        if sym == 1:
+            run.ready(0)
+        if sym == 3:
+            read_status(run, "DROPPED_RECORDS")
+
+    run.element(3, random_sample(run))
+    carrier.next_slot()
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=count_drops)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=release)
+    emit_slot(run, carrier, nprb, users, cycles=cycles)
     run.ready(0)
     run.end()
     dropped = run.block.counters["DROPPED_RECORDS"]
     per_slot = run.block.slot_meta[3]["records"]
-    require(dropped == (per_slot - 1) + (per_slot - 1) + per_slot, "drops of slots 2, 7 and 8, got %d" % dropped)
+    require(run.block.slot_meta[queued]["records"] == per_slot, "slot 16 is a full slot")
+    require(dropped == 3 * (per_slot - 1) + 2 * per_slot + 1,
+            "drops of slots 2, 7, 8, 15, 16 and 17, got %d" % dropped)
 
 
 def run_resets(run):
@@ -819,8 +926,28 @@ def run_resets(run):
     emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=in_gap)
     emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
     emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+
+    # rst_n, then a slot marker one cycle before the sample domain takes inputs: the whole slot is ignored
+    run.reset(reset_cycles)
+    run.idle(rm.RELEASE_CYCLES - 1)
+    ignored = len(run.block.tags)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    require(len(run.block.tags) == ignored, "a slot marker before the reset ends starts no slot")
+
+    # rst_n, then a slot marker in the first cycle that the sample domain takes: the slot is served
+    def first_after_reset(sym, marker):
+        watch(sym, marker)
+        if sym == 4:
+            recommit(carrier.ns + 1)
+
+    run.reset(reset_cycles)
+    run.idle(rm.RELEASE_CYCLES)
+    served = len(run.block.tags)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=first_after_reset)
+    require(len(run.block.tags) == served + 14 * nprb, "a slot marker in the first cycle after the reset is served")
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
     run.end()
-    require(sum(1 for t in run.block.tags if t[0] == "X") == 5, "five resets of the sample domain")
+    require(sum(1 for t in run.block.tags if t[0] == "X") == 7, "seven resets of the sample domain")
 
 
 def run_mbist(run):
@@ -910,6 +1037,22 @@ def run_markers(run):
     emit_slot(run, carrier, nprb, users, cycles=[12 * nprb + 600] * 14, on_symbol=watch, symbols=1)
     emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
     emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    # symbols cut after six complete PRBs and each count of elements of the seventh, the next symbol in the
+    # next cycle, so that its first PRB's find meets the last complete PRB's writes; PRB 5 is empty and
+    # PRB 0 and PRB 7 belong to different regions
+    strips = [User.rect([0], range(14), NIDS[0]), User.rect(range(2, 4), range(14), NIDS[1]),
+              User.rect([7], range(14), NIDS[2]), User.rect(range(10, 14), range(14), NIDS[3])]
+    cut_at = 12 * 6
+    chained = run.block.seq + 1
+    emit_slot(run, carrier, nprb, strips, cycles=cycles, on_symbol=watch,
+              chain={3: cut_at + 1, 4: cut_at + 2, 5: cut_at + 3, 6: cut_at + 4, 7: cut_at + 5, 8: cut_at + 6,
+                     9: cut_at + 7, 12: cut_at + 8})
+    emit_slot(run, carrier, nprb, strips, cycles=cycles, on_symbol=watch,
+              chain={3: cut_at + 9, 4: cut_at + 10, 5: cut_at + 11, 6: cut_at, 7: 12 * nprb - 1})
+    # markers and data while re_valid is low are not taken, also in the cycle before a symbol's first element
+    strobed = run.block.seq + 1
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch, strobe=True)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch, strobe=True)
     run.idle(rm.REC_LIMIT + 200)
     tail = run.marker()
     run.ahb.wait(tail)
@@ -920,6 +1063,9 @@ def run_markers(run):
     require(meta[9]["ns"] == (meta[8]["ns"] + 2) % 20, "slot number right after the lost marker")
     require(meta[11]["end"] - meta[11]["start"] < rm.REF_MIN_SLOT, "a slot shorter than 1,024 cycles")
     require(meta[12]["matched_dmrs"] == 0 and meta[13]["matched_dmrs"] > 0, "short slot leaves no references")
+    require(meta[chained]["error"] and meta[chained + 1]["error"], "symbols cut and followed at once flag their slots")
+    require(not meta[strobed]["error"] and not meta[strobed + 1]["error"] and meta[strobed + 1]["matched_dmrs"] > 0,
+            "markers with re_valid low are no marker errors, and DMRS symbols still match")
 
 
 def equivalent_prbs(ns, sym, nid, others, prbs):

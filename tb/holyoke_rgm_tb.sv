@@ -174,6 +174,8 @@ module holyoke_rgm_tb;
     logic [15:0]  address;
     logic [31:0]  data;
     logic [31:0]  mask;
+    logic [2:0]   size;
+    bit           write;
     int           count;
     int           line;
   } ahb_entry_t;
@@ -214,6 +216,7 @@ module holyoke_rgm_tb;
     logic [15:0]  address;
     logic [31:0]  data;
     logic [31:0]  mask;
+    logic [2:0]   size;
     int           expect_kind;
     int           count;
     int           line;
@@ -504,7 +507,17 @@ module holyoke_rgm_tb;
         entry.a1_q = values[4][15:0];
         cycles += 1;
         streaming_run = 1'b1;
-      end else if (tokens[0] == "I" || tokens[0] == "R" || tokens[0] == "Y" || tokens[0] == "M") begin
+      end else if (tokens[0] == "N") begin
+        if (!hex_fields("stim.txt", line, text, '{2, 16, 16, 16, 16}, values))
+          return;
+        entry.command = "N";
+        entry.flags = {2'b00, values[0][1:0]};
+        entry.a0_i = values[1][15:0];
+        entry.a0_q = values[2][15:0];
+        entry.a1_i = values[3][15:0];
+        entry.a1_q = values[4][15:0];
+        cycles += 1;
+      end else if (tokens[0] == "I" || tokens[0] == "R" || tokens[0] == "Y" || tokens[0] == "M" || tokens[0] == "B") begin
         if (!count_field("stim.txt", line, text, 1'b0, entry.count))
           return;
         entry.command = tokens[0].getc(0);
@@ -517,9 +530,14 @@ module holyoke_rgm_tb;
           vector_error("stim.txt", line, text, "rst_n held low for less than 8 hclk cycles");
           return;
         end
+        // Interface specification, section Test modes: the mbist run drives mbist_start itself
+        if (entry.command == "B" && (mbist_run || entry.count == 0)) begin
+          vector_error("stim.txt", line, text, "mbist_start is pulsed only in runs with mbist_en low, for at least one cycle");
+          return;
+        end
         if (entry.command == "Y" && entry.count != 0)
           ready_held_run = 1'b0;
-        if (entry.command == "I" || entry.command == "R")
+        if (entry.command == "I" || entry.command == "R" || entry.command == "B")
           cycles += longint'(entry.count);
       end else if (tokens[0] == "D") begin
         if (tokens.size() != 1) begin
@@ -589,6 +607,18 @@ module holyoke_rgm_tb;
         end
         if (entry.command == "P" && entry.count < 1) begin
           vector_error("ahb.txt", line, text, "a poll needs at least one try");
+          return;
+        end
+      end else if (tokens[0] == "E") begin
+        // Interface specification, section AHB-Lite slave: only 32-bit transfers are accepted
+        if (!hex_fields("ahb.txt", line, text, '{16, 32, 3, 1}, values))
+          return;
+        entry.address = values[0][15:0];
+        entry.data = values[1][31:0];
+        entry.size = values[2][2:0];
+        entry.write = values[3][0];
+        if (entry.size == HSIZE_WORD) begin
+          vector_error("ahb.txt", line, text, "hsize 2 is a 32-bit transfer, which answers OKAY");
           return;
         end
       end else if (tokens[0] == "S" || tokens[0] == "I" || tokens[0] == "H") begin
@@ -877,6 +907,28 @@ module holyoke_rgm_tb;
     re_slot_start = 1'b0;
   endtask
 
+  // Interface specification, section Ports: the markers count only with re_valid, and the data buses are taken with it
+  task automatic drive_invalid(input stim_entry_t entry);
+    re_valid = 1'b0;
+    re_sym_start = entry.flags[0];
+    re_slot_start = entry.flags[1];
+    re_a0_i = entry.a0_i;
+    re_a0_q = entry.a0_q;
+    re_a1_i = entry.a1_i;
+    re_a1_q = entry.a1_q;
+    next_smp_cycle();
+    re_sym_start = 1'b0;
+    re_slot_start = 1'b0;
+  endtask
+
+  // Interface specification, section Test modes: with mbist_en low an mbist_start edge starts nothing
+  task automatic pulse_mbist_start(input stim_entry_t entry);
+    $display("stim.txt line %0d: mbist_start high for %0d cycles from clk_smp edge %0d with mbist_en low", entry.line, entry.count, smp_edge + 1);
+    mbist_start = 1'b1;
+    repeat (entry.count) next_smp_cycle();
+    mbist_start = 1'b0;
+  endtask
+
   // Expectations before the X of this reset are dropped: tags and records in flight are lost
   function automatic void drop_before_reset(input int line);
     // A reset before the first element has nothing to drop, and its X is optional
@@ -1042,6 +1094,8 @@ module holyoke_rgm_tb;
       stim_index = i;
       case (stim_entries[i].command)
         "E": drive_element(stim_entries[i]);
+        "N": drive_invalid(stim_entries[i]);
+        "B": pulse_mbist_start(stim_entries[i]);
         "I": repeat (stim_entries[i].count) next_smp_cycle();
         "R": reset_sample_domain(stim_entries[i]);
         "Y": rec_ready_mode = stim_entries[i].count;
@@ -1264,6 +1318,12 @@ module holyoke_rgm_tb;
   endfunction
 
   function automatic void check_mbist_hold(input longint sample_edge);
+    // Interface specification, section Test modes: March C- starts only with mbist_en high, so mbist_done never rises without it
+    if (!mbist_run) begin
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+        fail("MBIST", $sformatf("clk_smp edge %0d: mbist_en low, yet mbist_done %b mbist_fail %b, expected 0 and 0", sample_edge, mbist_done, mbist_fail));
+      return;
+    end
     if (!mbist_finished)
       return;
     if (mbist_done !== 1'b1 || mbist_fail !== (|mbist_flags_expected))
@@ -1324,7 +1384,8 @@ module holyoke_rgm_tb;
     ahb_transfer_t transfer;
     transfer = '{default: '0};
     transfer.valid = 1'b1;
-    transfer.write = (expect_kind == EXPECT_WRITE);
+    transfer.write = (expect_kind == EXPECT_WRITE) || (entry.command == "E" && entry.write);
+    transfer.size = (entry.command == "E") ? entry.size : HSIZE_WORD;
     transfer.address = entry.address;
     transfer.data = entry.data;
     transfer.mask = entry.mask;
@@ -1354,6 +1415,7 @@ module holyoke_rgm_tb;
       entry = ahb_entries[ahb_next];
       case (entry.command)
         "W": ahb_address = ahb_transfer(entry, EXPECT_WRITE);
+        "E": ahb_address = ahb_transfer(entry, EXPECT_ERROR);
         "R": ahb_address = ahb_transfer(entry, (entry.count == 0) ? EXPECT_READ : (entry.count == 1) ? EXPECT_ERROR : EXPECT_EITHER);
         "P": begin
           ahb_poll_transfer = ahb_transfer(entry, EXPECT_POLL);
@@ -1395,7 +1457,7 @@ module holyoke_rgm_tb;
     hsel = ahb_address.valid || (ahb_idle_left > 0 && ahb_idle_selected);
     haddr = ahb_address.valid ? ahb_address.address : 16'h0000;
     hwrite = ahb_address.valid && ahb_address.write;
-    hsize = HSIZE_WORD;
+    hsize = ahb_address.valid ? ahb_address.size : HSIZE_WORD;
     // A slave that takes hwdata in the address phase sees the inverted word
     if (ahb_data.valid && ahb_data.write)
       hwdata = ahb_data.data;
@@ -1409,7 +1471,8 @@ module holyoke_rgm_tb;
     bit    data_matches;
     string where;
     data_matches = ((rdata & transfer.mask) === transfer.data);
-    where = $sformatf("hclk edge %0d, %s (%s %h)", hclk_edge, ahb_line_text(transfer.line), choose(transfer.write, "write", "read"), transfer.address);
+    where = $sformatf("hclk edge %0d, %s (%s %h, hsize %0d)", hclk_edge, ahb_line_text(transfer.line), choose(transfer.write, "write", "read"),
+                      transfer.address, transfer.size);
     ahb_transfers_done++;
     // Interface specification, section AHB-Lite slave: configuration registers answer with no wait state
     if (!transfer.write && transfer.address <= CONFIG_LAST_ADDRESS && transfer.waits > 0) begin
