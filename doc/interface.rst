@@ -13,8 +13,8 @@ Parameters
 ========== ======= =====================================================
 Name       Value   Meaning
 ========== ======= =====================================================
-N_CAND     4       Candidate scrambling IDs searched (2 to 6)
-N_RS       2       Reference-store macros, ceil(208 x N_CAND / 512)
+N_CAND     2       Candidate scrambling IDs searched (2 to 6)
+N_RS       1       Reference-store macros, ceil(208 x N_CAND / 512)
 TAG_LAT    16      Tag latency in clk_smp cycles
 FIND_MAX   6       Merge-table reads allowed for one upper-neighbour find
 ========== ======= =====================================================
@@ -262,6 +262,11 @@ the slot's error flag. Such a cell also counts in OVERFLOW_CELLS and sets the
 slot's overflow flag, as every cell labeled 255 does. Each PRB's labeling work ends within the 12 cycles of
 the PRB's own elements plus TAG_LAT.
 
+The flattening pass runs in the idle gap after a symbol. When a marker
+error cuts a symbol and the next symbol follows with no gap, the pass has not
+run, and a find in that symbol can exceed FIND_MAX. Such cells take label
+255 as above. The input contract rules this case out.
+
 The overflow label. A cell that needs a new label when none is left takes 255.
 It increments OVERFLOW_CELLS and sets the slot's overflow flag. Label 255 has
 its own statistics and never joins a union. A neighbour labeled 255 counts as
@@ -336,6 +341,9 @@ Bits      Field
 
 Beat 1: USER: bits 63:44 energy {exp, mant}, bits 43:34 vote_count, others 0.
 MAP, EMPTY and NONE: 0. Unused fields are 0.
+
+A slot shorter than 3 cycles (a marker error) takes the next slot's n_s in
+its records.
 
 Record delivery. With ``rec_ready`` high, the second beat of a slot's last
 record leaves within 8,192 cycles of the slot's last element. A beat stays on
