@@ -157,8 +157,8 @@ while read -r plusargs; do
     status=$?
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  # Verilator's own report lines start with '- ' and follow the bench's last line
-  last_line=$(grep -v '^- ' "$log" | grep -v '^[[:space:]]*$' | tail -1)
+  # Verilator's own report lines start with '- ' and poppy's closing ones with 'poppy: '; both follow the bench's last line
+  last_line=$(grep -v '^- ' "$log" | grep -v '^poppy: ' | grep -v '^[[:space:]]*$' | tail -1)
   if [ $status -eq 0 ] && [ "$last_line" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     result=PASS
   else

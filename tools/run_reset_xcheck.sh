@@ -1,0 +1,66 @@
+#!/bin/sh
+# Reset X check in poppy (tb/reset_xcheck_tb.sv), in four states, on the RTL of rtl/files.f and on a gate-level
+# netlist. Exits 0 only when both runs pass.
+set -u
+
+usage() {
+  echo "usage: tools/run_reset_xcheck.sh NETLIST WORK_DIR" >&2
+  exit 2
+}
+[ $# -eq 2 ] || usage
+netlist=$1
+work=$2
+cd "$(dirname "$0")/.." || exit 2
+
+# INPUTS
+for file in "$netlist" rtl/files.f tb/reset_xcheck_tb.sv; do
+  if [ ! -f "$file" ]; then
+    echo "run_reset_xcheck: $file is missing" >&2
+    exit 2
+  fi
+done
+if [ -z "${PDK_ROOT:-}" ]; then
+  echo "run_reset_xcheck: PDK_ROOT is not set" >&2
+  exit 2
+fi
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+for model in $models; do
+  if [ ! -f "$model" ]; then
+    echo "run_reset_xcheck: kit model $model is missing" >&2
+    exit 2
+  fi
+done
+mkdir -p "$work"
+
+# RUNS
+# the netlist from X with zero delay (-nospecify); both with the kit's models and FUNCTIONAL
+failures=0
+for level in rtl netlist; do
+  if [ $level = rtl ]; then
+    design="-f rtl/files.f"
+  else
+    design=$netlist
+  fi
+  log=$work/reset_xcheck.$level.log
+  # shellcheck disable=SC2086
+  poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 --cache "$work/cache.$level" \
+    --top reset_xcheck_tb $design $models tb/reset_xcheck_tb.sv > "$log" 2>&1
+  status=$?
+  grep -E '^(OUTPUT .*FAIL|RESET XCHECK)|reset_xcheck_tb:' "$log" | sed "s/^/$level: /"
+  passed=$(grep -c '^OUTPUT .*: PASS' "$log")
+  if [ $status -ne 0 ] || [ "$passed" -ne 17 ] || ! grep -q '^RESET XCHECK PASS: 17 control outputs' "$log"; then
+    echo "run_reset_xcheck: $level FAIL (exit $status, $passed of 17 outputs known), see $log" >&2
+    failures=$((failures + 1))
+  else
+    echo "run_reset_xcheck: $level PASS, see $log"
+  fi
+done
+[ $failures -eq 0 ] || exit 1
+exit 0
