@@ -142,6 +142,8 @@ bench-ncand:
 	tools/run_bench.sh -c 4
 	tools/run_bench.sh -c 6
 
+include flow/backend.mk
+include signoff/checks.mk
 # LANDING CHECK
 ci: model-test function check-floorplan early eqcheck
 

@@ -9,7 +9,7 @@ export DESIGN_NICKNAME = holyoke_rgm
 export WORK_HOME = $(PROJECT_DIR)/build/flow
 
 # THREADS
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # NETLIST AND CONSTRAINTS
 # the synthesized netlist; the flow times the func mode
@@ -58,9 +58,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree too
+# each macro's clock pins on a leaf with its interface registers
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# Liberty's fanout limit of 8 binds the tree too; a skew bound keeps the tree builder from spending skew on timing;
+# a non-default rule on the root alone, since ruled trunks through the 40 um channel between the grid store's
+# columns took two tracks each and overfilled its vertical layers at global route
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.3 -apply_ndr root_only
 # port budgets follow the tree: repair after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

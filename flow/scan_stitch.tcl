@@ -154,10 +154,29 @@ proc sweep {net} {
   }
 }
 
+# a chain ends on a flop with a live reset, so scan_out is known after reset in func mode
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+proc reset_last {order} {
+  for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+    set last [lindex [lindex $order $i] 3 end]
+    if {[has_reset [$::block findInst $last]]} {
+      return [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+    }
+  }
+  error "scan_stitch: no flop with a reset in a chain"
+}
+
 set chains {}
 set index 0
 foreach group $groups {
-  set order [loop_order $group]
+  set order [reset_last [loop_order $group]]
   set previous [port_net scan_in\[$index\]]
   set members {}
   foreach unit $order {
@@ -196,7 +215,7 @@ while {[llength $loads] > 8} {
   set next {}
   for {set i 0} {$i < [llength $loads]} {incr i 8} {
     set group [lrange $loads $i [expr {$i + 7}]]
-    set inst [odb::dbInst_create $block $buffer scan_en_tree_${level}_[expr {$i / 8}]]
+    set inst [odb::dbInst_create $block $buffer scan_en_buf_${level}_[expr {$i / 8}]]
     set net [odb::dbNet_create $block scan_en_tree_${level}_[expr {$i / 8}]]
     [$inst findITerm X] connect $net
     set x 0

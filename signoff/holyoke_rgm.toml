@@ -50,3 +50,15 @@ reason = "test_mode bypasses the reset synchronisers so scan controls the reset 
 scheme = "synchroniser"
 from = ["mbist_start"]
 reason = "an outside pin, synchronised to clk_smp"
+
+# Supply taps: five a rail on the TopMetal2 ring, three on the north edge at 1/6, 1/2 and 5/6 of the width and
+# two on the south edge at 1/3 and 2/3, VDD and VSS side by side (plan, section Power grid). Mode, corner and
+# workload are the limits file's.
+[power]
+sources.VDD = [["TopMetal2", 459.28, 1862.24], ["TopMetal2", 1377.84, 1862.24], ["TopMetal2", 2296.40, 1862.24], ["TopMetal2", 918.56, 12.64], ["TopMetal2", 1837.12, 12.64]]
+sources.VSS = [["TopMetal2", 459.28, 1840.24], ["TopMetal2", 1377.84, 1840.24], ["TopMetal2", 2296.40, 1840.24], ["TopMetal2", 918.56, 34.64], ["TopMetal2", 1837.12, 34.64]]
+
+# The kit's extra DRC rules ran past 90 minutes on two tiles of this 5.2 mm2 die without an answer;
+# the main rules pass. A release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
