@@ -62,3 +62,31 @@ sources.VSS = [["TopMetal2", 459.28, 1840.24], ["TopMetal2", 1377.84, 1840.24], 
 # the main rules pass. A release of over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.commit_req", "u_ahb.commit_ack", "u_ahb.read_req", "u_ahb.read_ack"]
+reason = "toggles of the commit and read handshakes between hclk and clk_smp"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.stage", "u_ahb.commit_load"]
+to = ["u_ahb.pending", "u_ahb.pending_load"]
+reason = "the staging bank is held while a commit is in flight; the sample side copies it on the synchronised commit toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_address"]
+to = ["u_ahb.sample_address"]
+reason = "the read address is held until the acknowledge returns; the sample side takes it on the synchronised read toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.response_data", "u_ahb.response_error"]
+to = ["u_ahb.hrdata", "u_ahb.read_error"]
+reason = "the answer is held until the next request; hclk takes it on the synchronised acknowledge toggle"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot", "hmastlock"]
+reason = "AHB-Lite inputs that a slave of word transfers does not need: the byte address bits, SEQ against NONSEQ, burst, protection and lock"
