@@ -6,9 +6,10 @@ through it. Each row below is a case that broke the plan, the fix that the
 specification now carries, and the test or run that shows the fix. A row
 stays open until that test passes. A row marked closed passed in run
 ``bench-rtl`` (all 11 bench runs on the RTL at N_CAND 2, and at N_CAND 4 and 6
-by ``make bench-ncand``) or, for DR-13, in run ``place-n2``. DR-14 waits for
-the clock tree. DR-20 passes its bench run but waits for the crossings check
-on the routed netlist.
+by ``make bench-ncand``), for DR-13 in run ``place-n2``, and for DR-14 and
+DR-20 in run ``route-2`` (the project's clock check: macro pins at most 0.004
+ns ahead of their leaf, skew 0.328 ns, hold cells 2.18% of cell area; the
+sign-off crossings check on the routed netlist).
 
 First round
 -----------
@@ -41,7 +42,7 @@ DR-11 A 3-bit vote counter picks the minority candidate     medium   Boyer-Moore
 DR-12 An empty slot sends no rec_last                       medium   one EMPTY record with rec_last                       +test=noise, empty slot                    closed
 DR-13 The outline was sized before the scan swap            medium   outline from the netlist with every flop at its      floorplan check, utilization at start      closed
                                                                      scan twin's area
-DR-14 Clocking macros early spends skew and buys no hold    medium   macro on the leaf of its registers, at most 0.1 ns   skew and insertion over every sink; hold-  open
+DR-14 Clocking macros early spends skew and buys no hold    medium   macro on the leaf of its registers, at most 0.1 ns   skew and insertion over every sink; hold-  closed
                                                                      ahead; hold met by delay cells                       buffer area by macro
 ===== ===================================================== ======== ==================================================== ========================================== ========
 
@@ -63,7 +64,7 @@ DR-18 A false switch (new IDs, same occupancy) is never     high     PROBATION a
                                                                      disarms
 DR-19 A 60 to 30 kHz switch can land mid-slot               high     at 60 kHz the pulse comes only at an odd slot's      +test=numerology, odd-slot rule            closed
                                                                      start, override too
-DR-20 A reset of one domain clears flops of the running     high     the other domain's copy is synchronised at           +test=resets; crossings check after layout open
+DR-20 A reset of one domain clears flops of the running     high     the other domain's copy is synchronised at           +test=resets; crossings check after layout closed
       domain asynchronously                                          assertion and release and clears only
                                                                      synchronously; minimum reset 8 hclk cycles
 ===== ===================================================== ======== ==================================================== ========================================== ========

@@ -59,7 +59,7 @@ The grid takes supply from the chip's TopMetal2 straps at five taps a rail:
 three on the north edge at 1/6, 1/2 and 5/6 of the width and two on the
 south edge at 1/3 and 2/3. The drop limit is 2% a rail at 1.25 times the
 power virus's power, shared with the chip level; the block's own share is
-not yet measured.
+not yet agreed. The block's own worst static drop is in the README's table.
 
 Test
 ----
@@ -72,5 +72,8 @@ MBIST runs March C- on every macro at ``clk_smp`` and reports on
 Hand-off views
 --------------
 
-The GDS, netlist, extracted parasitics, timing models and IR result are
-not produced yet. The placed DEF is written by ``make place``.
+``make final`` writes the routed database, DEF, GDS, netlist, SDC and the
+flow's SPEF into the flow's results folder (``6_final.*``). The whole
+sign-off writes the extracted parasitics of each corner, the power of the
+power-virus run and the per-pin voltages of the IR analysis into its own
+folder. LEF and Liberty views of the block are not produced yet.

@@ -1,3 +1,6 @@
 run,commit,n_cand,stage,cells,core_um,utilization_start_pct,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 place-n4,42c3195,4,placed,39048,,52.99,0.555,0.000,,,,637786,first placement of the full RTL; ideal clocks
 place-n2,0020a3a,2,placed,33301,2655.84 x 1776.60,53.00,0.648,0.000,,,,550265,N_CAND set to 2; ideal clocks
+route-1,504f23f~1,2,routed,33301,2655.84 x 1776.60,53.00,0.684,0.000,0.023,0,0,740767,whole sign-off failed on cell names equal to net names
+route-2,504f23f,2,routed,33301,2655.84 x 1776.60,53.00,0.128,0.000,0.028,0,0,740533,whole sign-off failed on configuration only; mutants open
+route-3,b1c10db,2,routed,33301,2655.84 x 1776.60,53.00,0.128,0.000,0.028,0,0,740533,whole sign-off OPEN: 28 checks pass; mutants open
