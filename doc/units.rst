@@ -13,7 +13,7 @@ One module per file in ``rtl/``, named as the module.
 ===================== =====================================================
 Module                Contents
 ===================== =====================================================
-rgm_pkg               package: N_RS from N_CAND, field widths, helpers
+rgm_pkg               package: N_RS from N_CAND and shared constants
 holyoke_rgm           top: ports, units, reset synchronisers, tag pipeline
 rgm_frontend          input registers, stream tracking, energy, correlation
 rgm_gold              Gold generator and reference store (N_RS macros)
