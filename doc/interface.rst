@@ -31,39 +31,77 @@ rst_n     --        clk_smp domain reset, active low
 hresetn   --        hclk domain reset, active low
 ========= ========= ========================================================
 
-Each reset asserts asynchronously and releases through a two-flop
-synchroniser in its own domain. ``test_mode`` bypasses the synchronisers.
+Each reset asserts asynchronously and releases through its own domain's
+reset synchroniser: two flip-flops, then a release counter of RELEASE_CYCLES
+cycles (20 for clk_smp, 8 for hclk). ``test_mode`` bypasses the synchronisers
+and their counters, so that the pins reset the domains directly.
 
-Release timing. Edge r is the first rising edge of a domain's clock at which
-its reset pin is sampled high. The domain leaves reset after edge r+1, so the
-first cycle after the reset ends is the one that edge r+2 samples. An element
-or marker sampled at edge r+2 of clk_smp is taken; one sampled at edge r+1 or
-earlier is ignored. An AHB transfer whose address phase is sampled at edge
-r+2 of hclk is served.
+A low pulse of any length on ``rst_n`` or ``hresetn`` resets its domain, down
+to the minimum pulse width of a flip-flop's ``RESET_B`` in the kit's Liberty
+(0.17 ns at the slow corner with a sharp edge). The pulse clears the
+synchroniser at once, and the domain's reset then lasts until the counter has
+run, so it is never shorter than 21 clk_smp cycles (171 ns) or 9 hclk cycles
+(180 ns). A short pulse therefore has the outcome of a long one: the other
+domain sees it, and the toggle pairs at both ends are cleared together.
 
-Each reset also reaches the other domain through a synchroniser that
-synchronises both its assertion and its release. The other domain uses the
-result only as a synchronous clear of its end of the crossings, so a domain
-that is not itself in reset sees only synchronous changes.
+Release timing. Edge r is the first rising edge of a domain's clock, after the
+reset asserts, at which its reset pin is sampled high; a pulse that falls and
+rises between two edges has the next edge as r. The synchroniser's second
+flip-flop rises after edge r+1, and the counter holds the domain in reset for
+RELEASE_CYCLES more edges, so the domain leaves reset after edge
+r+1+RELEASE_CYCLES: r+21 for clk_smp and r+9 for hclk. An element or marker
+sampled at edge r+22 of clk_smp is taken; one sampled at edge r+21 or earlier
+is ignored. An AHB transfer whose address phase is sampled at edge r+10 of
+hclk is served. A pin that rises within a flip-flop's recovery window of an
+edge can move r by one edge.
+
+The registers of the synchronisers:
+
+=========================== ======= ========================= =====================================
+Register                    Clock   Reset                     In test mode
+=========================== ======= ========================= =====================================
+u_smp_reset_sync.meta, held clk_smp ``rst_n``, asynchronous   reset by ``rst_n``; scan chain 0 to 6
+u_smp_reset_sync.count[4:0] clk_smp held low                  reset by ``rst_n``; scan chain 0 to 6
+u_smp_reset_sync.done       clk_smp held low                  reset by ``rst_n``; scan chain 0 to 6
+u_bus_reset_sync.meta, held hclk    ``hresetn``, asynchronous reset by ``hresetn``; scan chain 7
+u_bus_reset_sync.count[2:0] hclk    held low                  reset by ``hresetn``; scan chain 7
+u_bus_reset_sync.done       hclk    held low                  reset by ``hresetn``; scan chain 7
+=========================== ======= ========================= =====================================
+
+In test mode the domains take their reset pins directly, not ``done``.
+
+``done`` is the domain's reset: the clk_smp domain is in reset while
+``u_smp_reset_sync.done`` is low, the hclk domain while ``u_bus_reset_sync.done``
+is low. Once ``done`` is high its counter stops until the next reset.
+
+Each domain's reset also reaches the other domain through a two-flop
+synchroniser that neither domain resets. The other domain uses the result
+only as a synchronous clear of its end of the crossings, so a domain that is
+not itself in reset sees only synchronous changes. The hclk side takes the
+sample domain as in reset from at most 3 hclk edges after ``rst_n`` falls
+until 2 or 3 hclk edges after the sample domain leaves reset. The sample side
+takes the hclk domain as in reset from at most 3 clk_smp edges after
+``hresetn`` falls until 2 or 3 clk_smp edges after the hclk domain leaves
+reset.
 
 * ``rst_n`` alone: the sample domain returns to its reset state. Tags in
   flight are lost, and the slot in progress is abandoned without records. The
-  AHB slave answers every status, grid and record read with ERROR while the
-  sample domain is in reset, and it sends no configuration. The hclk-side
-  configuration registers keep their values. The block ignores the element
-  input until the first ``re_slot_start`` after the reset ends.
+  AHB slave answers every status, grid and record read with ERROR while it
+  takes the sample domain as in reset, and it sends no configuration (a
+  COMMIT write then has no effect). The hclk-side configuration registers
+  keep their values. The block ignores the element input until the first
+  ``re_slot_start`` after the reset ends.
 * ``hresetn`` alone: the hclk-side registers return to their reset values. A
   transfer in progress is abandoned. The sample domain keeps its active
-  configuration and keeps running. Only the crossing logic is cleared.
-* Minimum length: each reset is held low for at least 8 hclk cycles (160 ns),
-  so that the other domain's synchroniser sees it and the toggle pairs at
-  both ends are cleared together. After a shorter pulse, which the other
-  domain may not see, the answers of crossing reads and the commits around it
-  are not specified.
+  configuration and keeps running. A commit that the sample side has not yet
+  applied is discarded, and a read that it is serving is answered into the
+  cleared crossing and dropped. Only the crossing logic is cleared.
+* Both resets, overlapping in either order or together: each domain is reset
+  as if alone. The crossings start clean once both domains have left reset.
 * A transfer presented in the first cycle after a reset ends is served
-  normally. An AHB transfer started while the sample domain is still in reset
-  is answered with ERROR if it is a status, grid or record read, and is
-  served if it is a configuration access.
+  normally. An AHB transfer started while the hclk side takes the sample
+  domain as in reset is answered with ERROR if it is a status, grid or record
+  read, and is served if it is a configuration access.
 
 Ports
 -----
