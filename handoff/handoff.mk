@@ -35,6 +35,9 @@ ho_libs = $(HO_PLATFORM)/lib/sg13g2_stdcell_$(1).lib $(foreach m,$(SRAMS),$(SRAM
 HO_IR_CORNER = slow_1p08V_125C
 HO_WORKLOAD = test=virus
 HO_SAIF_SCOPE = holyoke_rgm_tb/dut
+# the bench and vectors that run it; release 1.1 gives its patched ones
+HO_BENCH = tb/holyoke_rgm_tb.sv
+HO_VECTOR_DIR = $(VECTOR_DIR)
 HO_IR_SCALE = 1.25
 
 # openroad SCRIPT LOG [VARIABLES]: a session on the routed layout, its log in build/handoff/logs
@@ -125,12 +128,12 @@ $(HO)/sdc/holyoke_rgm.%.sdc: $(HO_WORK)/sdc.sha256
 
 # ACTIVITY
 # the power virus on the hand-off netlist, toggles from the simulator's SAIF option
-$(HO_WORK)/activity.sha256: $(HO)/netlist/holyoke_rgm.v $(VECTOR_DIR)/done FORCE
-	$(call hash_of,$@,$(HO)/netlist/holyoke_rgm.v $(VECTOR_DIR)/inputs.sha256 tb/holyoke_rgm_tb.sv \
+$(HO_WORK)/activity.sha256: $(HO)/netlist/holyoke_rgm.v $(HO_VECTOR_DIR)/done FORCE
+	$(call hash_of,$@,$(HO)/netlist/holyoke_rgm.v $(HO_VECTOR_DIR)/inputs.sha256 $(HO_BENCH) \
 	  tools/run_activity.sh,$(HO_WORKLOAD))
 
 $(HO)/activity/virus.saif: $(HO_WORK)/activity.sha256
-	tools/run_activity.sh $(HO)/netlist/holyoke_rgm.v $(HO_WORKLOAD) $@
+	tools/run_activity.sh $(HO)/netlist/holyoke_rgm.v $(HO_WORKLOAD) $@ $(HO_BENCH)
 
 # IR DROP
 # power of the virus at the limits' corner, then each rail from the ten supply taps of the sign-off configuration
