@@ -134,7 +134,7 @@ needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.odb", "build/ve
 name = "scan_in_cut"
 build = "python3 tests/faults/tie_netlist_pin.py build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.v --chain-list build/flow/results/ihp-sg13g2/holyoke_rgm/base/scan_chains.txt --chain 3 --pin SCD --value \"1'b0\""
 command = "make scan-flush"
-says = "run_scan_flush: chain 3 FAIL"
+says = "run_scan_flush: chain 3 flush FAIL"
 needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.v"]
 
 # reset X check: the reset pin of the mbist_done flop tied high in the final netlist

@@ -1,4 +1,4 @@
-// Scan flush: every chain shifts a known stream to its scan_out in exactly its length in cycles.
+// Scan flush: every chain holds its flops in the chain list's order and shifts a known stream to its scan_out in exactly its length in cycles.
 `timescale 1ns / 1ps
 
 module scan_flush_tb;
@@ -63,6 +63,10 @@ module scan_flush_tb;
 
   holyoke_rgm dut (.*);
 
+  // CHAIN TAPS
+  // TAP_CHAIN_LENGTH, TAP_MAX_LENGTH, tap_q and tap_name, written by the runner from the chain list
+  `include "scan_chain_taps.svh"
+
   // CLOCKS
   // both clocks in phase; each chain stays on one clock (plan, section Test)
 
@@ -75,6 +79,20 @@ module scan_flush_tb;
       hclk = ~hclk;
     end
   end
+
+  // ORDER CODES
+  // A flop's code is its chain and position. Pass k loads bit k of every code, and the last pass the complement of
+  // bit 0, so every flop holds a 0 and a 1 once, and no two flops hold the same bits.
+
+  localparam int POSITION_BITS = $clog2(TAP_MAX_LENGTH);
+  localparam int CODE_BITS = $clog2(CHAINS) + POSITION_BITS;
+  localparam int ORDER_PASSES = CODE_BITS + 1;
+
+  function automatic logic [ORDER_PASSES-1:0] order_code(int chain, int position);
+    logic [CODE_BITS-1:0] code;
+    code = CODE_BITS'((chain << POSITION_BITS) | position);
+    return {~code[0], code};
+  endfunction
 
   // STREAMS
   // bit n of chain c enters before rising edge n+1 and must leave scan_out[c] between rising edges n+length and n+length+1
@@ -97,17 +115,17 @@ module scan_flush_tb;
   int checked [CHAINS];
   int errors [CHAINS];
   int ones_seen [CHAINS];
+  int misplaced [CHAINS];
+  logic [ORDER_PASSES-1:0] held [CHAINS][TAP_MAX_LENGTH];
+  logic [ORDER_PASSES-1:0] expected_code;
+  logic [ORDER_PASSES-1:0] held_code;
+  int position;
   int cycles;
   int failures;
-  string key;
 
   initial begin
-    // every chain's length from the runner; a missing one stops the run
     for (int c = 0; c < CHAINS; c++) begin
-      key = $sformatf("chain%0d_length=%%d", c);
-      if (!$value$plusargs(key, length[c])) begin
-        $fatal(1, "scan_flush_tb: no +chain%0d_length", c);
-      end
+      length[c] = TAP_CHAIN_LENGTH[c];
       if (length[c] < 1) begin
         $fatal(1, "scan_flush_tb: chain %0d has length %0d", c, length[c]);
       end
@@ -116,6 +134,7 @@ module scan_flush_tb;
       checked[c] = 0;
       errors[c] = 0;
       ones_seen[c] = 0;
+      misplaced[c] = 0;
     end
     cycles = 0;
     for (int c = 0; c < CHAINS; c++) begin
@@ -151,6 +170,48 @@ module scan_flush_tb;
     hwdata = '0;
     scan_in = '0;
 
+    // ORDER
+    // Each pass shifts TAP_MAX_LENGTH bits into every chain, the first for its last position, and reads every
+    // flop's Q at the falling edge after the last shift. Bits for positions past a chain's end fall out unread.
+    for (int pass = 0; pass < ORDER_PASSES; pass++) begin
+      for (int n = 0; n < TAP_MAX_LENGTH; n++) begin
+        @(negedge clk_smp);
+        position = TAP_MAX_LENGTH - 1 - n;
+        for (int c = 0; c < CHAINS; c++) begin
+          expected_code = order_code(c, position);
+          scan_in[c] = (position < length[c]) ? expected_code[pass] : 1'b0;
+        end
+      end
+      @(negedge clk_smp);
+      for (int c = 0; c < CHAINS; c++) begin
+        for (int p = 0; p < length[c]; p++) begin
+          held[c][p][pass] = tap_q[c][p];
+        end
+      end
+    end
+
+    // a flop whose bits are another flop's code is named with the place that its bits belong to
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int p = 0; p < length[c]; p++) begin
+        expected_code = order_code(c, p);
+        held_code = held[c][p];
+        if (held_code !== expected_code) begin
+          misplaced[c]++;
+          if (misplaced[c] <= 4) begin
+            if (!$isunknown(held_code) && held_code[ORDER_PASSES-1] == ~held_code[0] &&
+                int'(held_code[CODE_BITS-1:POSITION_BITS]) < CHAINS &&
+                int'(held_code[POSITION_BITS-1:0]) < length[int'(held_code[CODE_BITS-1:POSITION_BITS])]) begin
+              $display("scan_flush_tb: chain %0d position %0d %s holds the bits of chain %0d position %0d", c, p, tap_name[c][p],
+                       int'(held_code[CODE_BITS-1:POSITION_BITS]), int'(held_code[POSITION_BITS-1:0]));
+            end else begin
+              $display("scan_flush_tb: chain %0d position %0d %s holds %b, expected %b", c, p, tap_name[c][p], held_code, expected_code);
+            end
+          end
+        end
+      end
+    end
+
+    // FLUSH
     // cycle n: drive bit n and sample scan_out at the falling edge after rising edge n
     for (int n = 0; n < cycles; n++) begin
       @(negedge clk_smp);
@@ -172,20 +233,28 @@ module scan_flush_tb;
     end
 
     // VERDICT
-    // a chain passes with every bit of its stream seen at its length, and the walking one seen once
+    // a chain passes with every flop holding its own code, every bit of its stream seen at its length, and the walking
+    // one seen once
     failures = 0;
     for (int c = 0; c < CHAINS; c++) begin
+      if (misplaced[c] != 0) begin
+        $display("CHAIN %0d order: FAIL, %0d of %0d flops do not hold their position's bits", c, misplaced[c], length[c]);
+      end else begin
+        $display("CHAIN %0d order: PASS, %0d flops hold their position's bits over %0d passes", c, length[c], ORDER_PASSES);
+      end
       if (errors[c] != 0 || checked[c] != stream_end[c] || ones_seen[c] != 1) begin
-        failures++;
         $display("CHAIN %0d length %0d: FAIL, %0d of %0d bits wrong, walking one seen %0d times", c, length[c], errors[c], checked[c], ones_seen[c]);
       end else begin
         $display("CHAIN %0d length %0d: PASS, %0d bits checked, walking one seen once", c, length[c], checked[c]);
+      end
+      if (misplaced[c] != 0 || errors[c] != 0 || checked[c] != stream_end[c] || ones_seen[c] != 1) begin
+        failures++;
       end
     end
     if (failures != 0) begin
       $error("SCAN FLUSH FAIL: %0d of %0d chains", failures, CHAINS);
     end else begin
-      $display("SCAN FLUSH PASS: %0d chains", CHAINS);
+      $display("SCAN FLUSH PASS: %0d chains in order and flushed", CHAINS);
     end
     $finish;
   end
