@@ -137,6 +137,14 @@ command = "make scan-flush"
 says = "run_scan_flush: chain 3 flush FAIL"
 needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.v"]
 
+# scan flush: positions 413 and 414 of chain 5 swapped in the built chain list; its lengths stay as they were
+[[fault]]
+name = "scan_chain_pair_swapped"
+build = "python3 tests/faults/swap_chain_pair.py build/flow/results/ihp-sg13g2/holyoke_rgm/base/scan_chains.txt --chain 5 --position 413"
+command = "make scan-flush"
+says = "run_scan_flush: chain 5 order FAIL"
+needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.v"]
+
 # reset X check: the reset pin of the mbist_done flop tied high in the final netlist
 [[fault]]
 name = "reset_xcheck_reset_cut"
