@@ -145,12 +145,20 @@ command = "make scan-flush"
 says = "run_scan_flush: chain 5 order FAIL"
 needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.v"]
 
-# reset X check: the reset pin of the mbist_done flop tied high in the final netlist
+# reset X check, netlist half: the reset pin of the mbist_done flop tied high in the final netlist
 [[fault]]
 name = "reset_xcheck_reset_cut"
 build = "python3 tests/faults/tie_netlist_pin.py build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.v --prefix 'u_mbist.mbist_done$' --cell sg13g2_sdfrbp_1 --pin RESET_B --value \"1'b1\""
 command = "make reset-xcheck"
 says = "netlist: OUTPUT mbist_done: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.v"]
+
+# reset X check, RTL half: the hresp flop's reset taken out of the RTL; the routed netlist keeps it
+[[fault]]
+name = "reset_xcheck_rtl_reset_dropped"
+patch = "tests/faults/hresp_reset_dropped.patch"
+command = "make reset-xcheck"
+says = "rtl: OUTPUT hresp: FAIL"
 needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.v"]
 
 # MBIST on the netlist: BIST data bit 15 (the first of its concatenation) of the label buffer's SRAM stuck low in the
