@@ -2,9 +2,11 @@
 set -u
 
 usage() {
-  echo "usage: tools/run_bench.sh [-s verilator|poppy] [-n NETLIST] [-c N_CAND] [TEST ...]" >&2
+  echo "usage: tools/run_bench.sh [-s verilator|poppy] [-n NETLIST] [-b BENCH -v VECTOR_DIR] [-c N_CAND] [TEST ...]" >&2
   echo "  -s  simulator, verilator by default" >&2
   echo "  -n  gate-level netlist in place of the RTL of rtl/files.f" >&2
+  echo "  -b  bench file, tb/holyoke_rgm_tb.sv by default" >&2
+  echo "  -v  the folder of TEST/ vectors that the bench reads, build/vectors by default" >&2
   echo "  -c  RTL built at another candidate count, with vectors of that count (verilator)" >&2
   echo "  TEST  bench runs by name (full, virus, ...); all runs of design.json by default" >&2
   exit 2
@@ -16,11 +18,15 @@ root=$(pwd)
 # ARGUMENTS
 simulator=verilator
 netlist=""
+bench=tb/holyoke_rgm_tb.sv
+vectors=build/vectors
 candidates=""
-while getopts "s:n:c:h" option; do
+while getopts "s:n:b:v:c:h" option; do
   case $option in
     s) simulator=$OPTARG ;;
     n) netlist=$OPTARG ;;
+    b) bench=$OPTARG ;;
+    v) vectors=${OPTARG%/} ;;
     c) candidates=$OPTARG ;;
     *) usage ;;
   esac
@@ -34,6 +40,18 @@ esac
 # DESIGN FILES
 . ./tools/kit_models.sh
 kit_models_check run_bench || exit 2
+
+# BENCH
+# The bench opens its vectors at a path of its own, relative to the run's folder: a vector folder that the bench
+# file does not name would leave the run reading another one.
+if [ ! -f "$bench" ]; then
+  echo "run_bench: bench $bench is missing" >&2
+  exit 2
+fi
+if ! grep -qF "\"$vectors/\"" "$bench"; then
+  echo "run_bench: $bench does not read its vectors from $vectors/" >&2
+  exit 2
+fi
 
 if [ -n "$netlist" ]; then
   if [ ! -f "$netlist" ]; then
@@ -56,7 +74,7 @@ fi
 # and the runs start from a folder whose build/vectors holds that count's vectors.
 run_root=$root
 if [ -n "$candidates" ]; then
-  if [ $simulator != verilator ] || [ -n "$netlist" ]; then
+  if [ $simulator != verilator ] || [ -n "$netlist" ] || [ "$vectors" != build/vectors ]; then
     usage
   fi
   level=rtl-ncand$candidates
@@ -96,6 +114,12 @@ if [ ! -s "$runs_file" ]; then
   echo "run_bench: no run to do" >&2
   exit 2
 fi
+for test in $(sed -n 's/.*+test=\([^ ]*\).*/\1/p' "$runs_file"); do
+  if [ ! -f "$run_root/$vectors/$test/stim.txt" ]; then
+    echo "run_bench: no vectors of $test in $vectors/$test" >&2
+    exit 2
+  fi
+done
 
 # BUILD
 # The kit's cell and SRAM models need FUNCTIONAL; the bench's own timescale is 1ns/1ps
@@ -109,7 +133,7 @@ if [ $simulator = verilator ]; then
   # shellcheck disable=SC2086
   if ! verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps $x_options \
          --top-module holyoke_rgm_tb -j 4 --Mdir "$build_dir" -o holyoke_rgm_tb \
-         $design $kit_models tb/holyoke_rgm_tb.sv > "$build_dir/build.log" 2>&1; then
+         $design $kit_models "$bench" > "$build_dir/build.log" 2>&1; then
     tail -40 "$build_dir/build.log" >&2
     echo "run_bench: Verilator build failed, see $build_dir/build.log" >&2
     exit 1
@@ -117,7 +141,7 @@ if [ $simulator = verilator ]; then
 fi
 
 # SIMULATION
-# Every run starts from the repository root, where the bench finds build/vectors/TEST/
+# Every run starts from the repository root, where the bench finds its vector folder's TEST/
 failures=0
 total_start=$(date +%s.%N)
 printf '%-32s %-6s %8s\n' run result seconds
@@ -137,7 +161,7 @@ while read -r plusargs; do
   else
     # shellcheck disable=SC2086
     poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 --cache "$build_dir/cache" \
-      --top holyoke_rgm_tb $design $kit_models tb/holyoke_rgm_tb.sv $plusargs +period_ns=8.138 > "$log" 2>&1
+      --top holyoke_rgm_tb $design $kit_models "$bench" $plusargs +period_ns=8.138 > "$log" 2>&1
     status=$?
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)

@@ -1,19 +1,20 @@
 #!/bin/sh
-# Reset X check in poppy (tb/reset_xcheck_tb.sv), in four states, on the RTL of rtl/files.f and on a gate-level
-# netlist. Exits 0 only when both runs pass.
+# Reset X check in poppy (tb/reset_xcheck_tb.sv), in four states, on the RTL of a file list (rtl/files.f for
+# release 1.0) and on a gate-level netlist. Exits 0 only when both runs pass.
 set -u
 
 usage() {
-  echo "usage: tools/run_reset_xcheck.sh NETLIST WORK_DIR" >&2
+  echo "usage: tools/run_reset_xcheck.sh RTL_LIST NETLIST WORK_DIR" >&2
   exit 2
 }
-[ $# -eq 2 ] || usage
-netlist=$1
-work=$2
+[ $# -eq 3 ] || usage
+rtl_list=$1
+netlist=$2
+work=$3
 cd "$(dirname "$0")/.." || exit 2
 
 # INPUTS
-for file in "$netlist" rtl/files.f tb/reset_xcheck_tb.sv; do
+for file in "$rtl_list" "$netlist" tb/reset_xcheck_tb.sv; do
   if [ ! -f "$file" ]; then
     echo "run_reset_xcheck: $file is missing" >&2
     exit 2
@@ -22,13 +23,14 @@ done
 . ./tools/kit_models.sh
 kit_models_check run_reset_xcheck || exit 2
 mkdir -p "$work"
+echo "run_reset_xcheck: RTL of $rtl_list, netlist $netlist"
 
 # RUNS
 # the netlist from X with zero delay (-nospecify); both with the kit's models and FUNCTIONAL
 failures=0
 for level in rtl netlist; do
   if [ $level = rtl ]; then
-    design="-f rtl/files.f"
+    design="-f $rtl_list"
   else
     design=$netlist
   fi
