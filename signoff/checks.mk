@@ -6,11 +6,19 @@ include tools/checks.mk
 
 .PHONY: check-clock check-hold-buffers check-clock-drop scan-flush reset-xcheck mbist-netlist checks
 
-CHECKS_SCRATCH = build/scratch/checks
-SIGNOFF_OUT = build/signoff/holyoke_rgm
-FINAL_ODB = $(ORFS_RESULTS)/6_final.odb
-FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
-SCAN_CHAINS_FILE = $(ORFS_RESULTS)/scan_chains.txt
+# INPUTS
+# release 1.0's layout, sign-off run, RTL and bench by default; another layout's are given on make's command line
+FINAL_RESULTS ?= $(ORFS_RESULTS)
+FINAL_LOGS ?= $(ORFS_LOGS)
+FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
+FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+SCAN_CHAINS_FILE ?= $(FINAL_RESULTS)/scan_chains.txt
+SIGNOFF_OUT ?= build/signoff/holyoke_rgm
+# the bench's vector folder is the one that the bench file names
+MBIST_BENCH ?= tb/holyoke_rgm_tb.sv
+MBIST_VECTORS ?= build/vectors
+CHECKS_SCRATCH ?= build/scratch/checks
 
 # TARGETS
 # plan, sections Clocking, Power grid and Test
@@ -32,14 +40,14 @@ $(CHECKS_SCRATCH):
 check-clock: | $(CHECKS_SCRATCH)
 	CHECK_ODB=$(abspath $(FINAL_ODB)) \
 	CHECK_SIGNOFF_SPEF=$(abspath $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef) \
-	CHECK_FLOW_SPEF=$(abspath $(ORFS_RESULTS)/6_final.spef) \
+	CHECK_FLOW_SPEF=$(abspath $(FINAL_SPEF)) \
 	CHECK_SDC=$(abspath constraints/mbist.sdc) \
 	CHECK_INSERTION_NS=$(CLOCK_INSERTION_NS) CHECK_SKEW_NS=$(CLOCK_SKEW_NS) CHECK_LEAD_NS=$(MACRO_LEAD_NS) \
 	  $(call check_pnr_run,signoff/checks/clock.tcl,check_clock)
 
 # HOLD BUFFERS
 # the cells of the flow's hold repair against the standard-cell area; the logs of the stages that repair timing
-HOLD_REPAIR_LOGS = $(ORFS_LOGS)/4_1_cts.log $(ORFS_LOGS)/5_1_grt.log
+HOLD_REPAIR_LOGS ?= $(FINAL_LOGS)/4_1_cts.log $(FINAL_LOGS)/5_1_grt.log
 check-hold-buffers: | $(CHECKS_SCRATCH)
 	CHECK_ODB=$(abspath $(FINAL_ODB)) CHECK_FLOW_LOGS="$(abspath $(HOLD_REPAIR_LOGS))" CHECK_HOLD_AREA_PCT=$(HOLD_AREA_PCT) \
 	  $(call check_pnr_run,signoff/checks/hold_buffers.tcl,check_hold_buffers)
@@ -58,14 +66,14 @@ scan-flush: | $(CHECKS_SCRATCH)
 	$(SCAN_FLUSH_RUN) $(FINAL_NETLIST) $(SCAN_CHAINS_FILE) $(CHECKS_SCRATCH)/scan_flush
 
 # RESET X CHECK
-# control outputs known after both resets, on the RTL and on the routed netlist
+# control outputs known after both resets, on the RTL of the file list and on the routed netlist
 reset-xcheck: | $(CHECKS_SCRATCH)
-	$(RESET_XCHECK_RUN) $(FINAL_NETLIST) $(CHECKS_SCRATCH)/reset_xcheck
+	$(RESET_XCHECK_RUN) $(RTL_LIST) $(FINAL_NETLIST) $(CHECKS_SCRATCH)/reset_xcheck
 
 # MBIST ON THE NETLIST
 # the bench's mbist run on the routed netlist
 mbist-netlist:
-	$(MBIST_NETLIST_RUN) -n $(FINAL_NETLIST) mbist
+	$(MBIST_NETLIST_RUN) -n $(FINAL_NETLIST) -b $(MBIST_BENCH) -v $(MBIST_VECTORS) mbist
 
 # ALL CHECKS
 # each runs even when another fails (make -k checks)
