@@ -146,17 +146,23 @@ bench-ncand:
 include flow/backend.mk
 include signoff/checks.mk
 include handoff/handoff.mk
+include eco/eco.mk
 # LANDING CHECK
-ci: model-test function check-floorplan early equivalence
+# release 1.0's model, bench and placed design, then release 1.1's model and bench
+ci: model-test function check-floorplan early equivalence eco-model-test eco-function
 
 # SIGN-OFF
-# Every result from an empty build folder: vectors, synthesis, layout, the worst paths, the hand-off views, the
-# sign-off tool's release run, then the project's own checks, which read its parasitics and drop files, and the
-# timing-model check. The checks run whatever the verdict; the target fails if either fails.
-.PHONY: signoff
-signoff: vectors final paths handoff
+# Every result from an empty build folder, release 1.0 and then release 1.1. For each: vectors, layout (for 1.1 the
+# ECO on 1.0's layout), the worst paths, the hand-off views, the sign-off tool's release run, then the project's
+# own checks, which read its parasitics and drop files, and the timing-model check. The checks run whatever the
+# verdict; the target fails if any part fails.
+.PHONY: signoff signoff-1.0
+signoff-1.0: vectors final paths handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release; verdict=$$?; \
 	$(MAKE) --no-print-directory -k checks check-timing-model && exit $$verdict
+
+signoff:
+	$(MAKE) --no-print-directory -k signoff-1.0 eco-signoff
 
 # KIT'S EXTRA DRC RULES
 # Alone, on a copy of the final layout, as a record beside the sign-off: a release of over 10,000 cells leaves them

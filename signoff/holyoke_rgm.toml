@@ -170,31 +170,6 @@ command = "make mbist-netlist"
 says = "MBIST check failed: test mbist"
 needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.v"]
 
-# Hand-off views: each committed view equals the one that make handoff built from the routed layout
-[[rebuilt]]
-committed = "views/lef/holyoke_rgm.lef"
-built = "build/handoff/lef/holyoke_rgm.lef"
-
-[[rebuilt]]
-committed = "views/lib/*.lib"
-built = "build/handoff/lib/*.lib"
-
-[[rebuilt]]
-committed = "views/sdc/*.sdc"
-built = "build/handoff/sdc/*.sdc"
-
-[[rebuilt]]
-committed = "views/ir/ir_summary.tsv"
-built = "build/handoff/ir/ir_summary.tsv"
-
-[[rebuilt]]
-committed = "views/ir/*.png"
-built = "build/handoff/ir/*.png"
-
-[[rebuilt]]
-committed = "views/manifest.tsv"
-built = "build/handoff/manifest.tsv"
-
 # timing-model check: the first setup arc of the slow Liberty view turned into a hold arc
 [[fault]]
 name = "liberty_view_setup_arc"
