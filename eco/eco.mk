@@ -105,7 +105,18 @@ $(ECO_PATHS_DIR)/%.rpt: $(ECO_PATHS_DIR)/slow.spef $(ECO_PATHS_DIR)/fast.spef fl
 	PATHS_SPEF=$(abspath $(ECO_PATHS_DIR)/$(word 2,$(subst _, ,$*)).spef) PATHS_COUNT=$(PATHS_COUNT) \
 	PATHS_REPORT=$(abspath $@) $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/report_paths.tcl) RUN_LOG_NAME_STEM=6_paths_$*
 
-eco-paths: $(foreach mode,$(MODES),$(ECO_PATHS_DIR)/$(mode)_slow.rpt $(ECO_PATHS_DIR)/$(mode)_fast.rpt)
+# and the worst through the nets whose pins the ECO changed
+$(ECO_PATHS_DIR)/%.touched.rpt: $(ECO_PATHS_DIR)/slow.spef $(ECO_PATHS_DIR)/fast.spef eco/report_touched.tcl
+	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
+	PATHS_SDC=$(abspath constraints/$(word 1,$(subst _, ,$*)).sdc) \
+	PATHS_SPEF=$(abspath $(ECO_PATHS_DIR)/$(word 2,$(subst _, ,$*)).spef) PATHS_COUNT=$(PATHS_COUNT) \
+	PATHS_REPORT=$(abspath $@) ECO_TOUCHED_NETS=$(abspath $(ECO_RESULTS)/touched_nets.txt) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/report_touched.tcl) RUN_LOG_NAME_STEM=6_touched_$*
+
+ECO_PATH_REPORTS = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(ECO_PATHS_DIR)/$(mode)_$(corner).rpt \
+  $(ECO_PATHS_DIR)/$(mode)_$(corner).touched.rpt))
+
+eco-paths: $(ECO_PATH_REPORTS)
 	@for report in $^; do sed -n '1,$(shell expr $(PATHS_COUNT) + 1)p' $$report; done
 
 # HAND-OFF VIEWS OF RELEASE 1.1

@@ -340,6 +340,9 @@ close $chain_file
 puts "ECO scan chain lengths: [dict map {chain members} $chains {llength $members}]"
 
 puts "ECO nets with changed pins: [dict size $::touched]"
+set fh [open $::env(RESULTS_DIR)/touched_nets.txt w]
+foreach name [lsort [dict keys $::touched]] { puts $fh $name }
+close $fh
 
 # ROUTING
 # the touched nets are routed globally at the session's end, then in detail with the flow's settings; wires that
