@@ -154,3 +154,46 @@ chains are stitched by location after global placement: chain 7 on
 none ending on a synchroniser's first stage. ``scan_en`` gets a buffer tree.
 The MBIST engine runs March C- on every macro at ``clk_smp`` through the
 macros' BIST ports.
+
+Release 1.1: the reset release ECO
+----------------------------------
+
+Release 1.1 makes a reset pulse of any length safe (interface specification,
+section Clocks and resets). Each reset synchroniser gains a release counter,
+and the other domain's synchroniser samples the counted domain reset instead
+of the pin. The change is an ECO on release 1.0's routed database, which
+``make`` rebuilds byte for byte from release 1.0's sources; 1.1's RTL, model
+and bench are a patch that ``make`` applies to a copy.
+
+The netlist change comes from the synthesis of the patched RTL. Synthesis
+gives the two counters as 31 new cells: per domain a test-mode mux that takes
+the pin or ``held`` to the counter's reset, the count and ``done`` flip-flops,
+and the incrementer and compare gates (5 count bits and 13 gates on clk_smp,
+3 count bits and 8 gates on hclk). ``done`` drives the net that ``held`` drove,
+which goes on to the domain's test-mode mux and reset tree, and ``held`` gets a
+net of its own. The hclk synchroniser of the sample reset took the pin through
+a buffer of its own, which now takes the sample domain's reset mux output; the
+clk_smp synchroniser of the hclk reset takes the hclk reset mux output
+directly. Both muxes sit beside the synchronisers, so the new wires are short.
+
+The physical rules of the ECO:
+
+* No start cell moves, changes or goes. The new cells take the nearest free
+  sites beside their synchroniser, found by the detailed placer with every
+  start cell locked.
+* Each new flip-flop hangs on the nearest existing leaf of its domain's tree
+  with fewer than 8 sinks (the Liberty fanout limit), and on the nearest
+  scan-enable net with room.
+* Each new flip-flop is a scan flip-flop and joins the chain of its clock
+  whose member lies nearest, right after that member, on the condition that
+  the clk_smp chains stay within two flip-flops of each other; never after a
+  synchroniser's first stage. The ECO writes the new chain list.
+* The counters reset from ``held`` through the new mux, and from the reset pin
+  in test mode, as the existing synchronisers do.
+* Only the nets whose pins changed are routed, in one incremental global
+  route and a detailed route that keeps the sound wires of the start. Fillers
+  come back wherever the rows are as they were. No timing repair runs.
+
+The ECO's sign-off configuration holds the start's ports, pin shapes and order,
+outline and placement, and bounds the cells added, removed, resized and moved
+and the nets rerouted. Its other limits are release 1.0's.

@@ -8,7 +8,11 @@ specification; this note only divides it between units.
 Files and modules
 -----------------
 
-One module per file in ``rtl/``, named as the module.
+One module per file in ``rtl/``, named as the module. ``rtl/`` holds release
+1.0, whose database ``make`` rebuilds. Release 1.1 is ``rtl/`` with the patch
+``eco/reset_release.patch`` applied in a copy (``make eco-src``); it changes
+``rgm_reset_sync``, its two instances in ``holyoke_rgm`` and the reset
+synchronisers of ``rgm_ahb``. This note describes release 1.1.
 
 ===================== =====================================================
 Module                Contents
@@ -33,7 +37,8 @@ rgm_sram_2p_512x32    wrapper of RM_IHPSG13_2P_512x32_c2_bm_bist
 rgm_clock_gate        wrapper of sg13g2_slgcp_1
 rgm_sync              two-flop synchroniser of one bit
 rgm_reset_sync        reset synchroniser: asynchronous assert, two-flop release,
-                      bypass by test_mode
+                      then a release count (RELEASE_CYCLES: 20 for clk_smp,
+                      8 for hclk); bypass by test_mode
 ===================== =====================================================
 
 ``N_CAND`` is a parameter of ``holyoke_rgm`` (default 4), passed down to
@@ -165,9 +170,11 @@ All in ``rgm_ahb`` and the top, through ``rgm_sync`` and ``rgm_reset_sync``:
 * Reads (status, grid, record): request toggle with the address held; the
   sample side reads and holds the data, then toggles the acknowledge; hclk
   takes the held data.
-* Reset: rst_n synchronised into hclk and hresetn into clk_smp, each with
-  synchronised assertion and release, used only as a synchronous clear of the
-  crossing logic of the receiving domain.
+* Reset: each domain's reset, after its release count, synchronised into the
+  other domain with a two-flop synchroniser that neither domain resets, and
+  used there only as a synchronous clear of the crossing logic. The count
+  makes every domain reset at least 21 clk_smp or 9 hclk cycles long, so the
+  other domain sees a pulse of any length on the pin.
 
 Each crossing is bounded in the constraints by ``set_max_delay 8.0
 -ignore_clock_latency`` with ``set_false_path -hold``.
@@ -231,8 +238,7 @@ rgm_numerology  in: fe_slot_start, fe_slot_end, fe_marker_err, gw_counts_valid,
                 nsb_mu, nsb_switch, num_state[1:0], num_occ[9:0],
                 num_match[9:0]
 rgm_ahb         hclk side: hclk, h_rst_n, AHB ports. Sample side: clk, rst_n,
-                the raw resets rst_n_pin and hresetn_pin for the other
-                domain's synchronisers, fe_slot_start, status inputs
+                fe_slot_start, status inputs
                 (slot_ns, geom_mu, num_state, nsb_mu, gw_floor, counters'
                 pulses fe_marker_err, lab_ovf, cl_dropped, lab_find_err,
                 gw_bank_valid, fe_slot_par, cl_half_*, mbist results,
