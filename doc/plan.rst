@@ -168,8 +168,8 @@ and bench are a patch that ``make`` applies to a copy.
 The netlist change comes from the synthesis of the patched RTL. Synthesis
 gives the two counters as 31 new cells: per domain a test-mode mux that takes
 the pin or ``held`` to the counter's reset, the count and ``done`` flip-flops,
-and the incrementer and compare gates (5 count bits and 13 gates on clk_smp,
-3 count bits and 8 gates on hclk). ``done`` drives the net that ``held`` drove,
+and the incrementer and compare gates: 6 flip-flops and 13 gates on clk_smp,
+4 flip-flops and 8 gates on hclk, muxes included. ``done`` drives the net that ``held`` drove,
 which goes on to the domain's test-mode mux and reset tree, and ``held`` gets a
 net of its own. The hclk synchroniser of the sample reset took the pin through
 a buffer of its own, which now takes the sample domain's reset mux output; the
