@@ -53,9 +53,16 @@ Clocks and resets
   ns. The Liberty views carry each clock's least and greatest insertion.
 * Port budgets count from the mean clock arrival at the block's registers,
   so the chip balances its clock to the block's port against that arrival.
-* ``rst_n`` and ``hresetn`` are active low and asynchronous. Each must stay
-  low for at least 8 ``hclk`` cycles (160 ns), alone or together. A pulse
-  shorter than that has no specified outcome.
+* ``rst_n`` and ``hresetn`` are active low and asynchronous. From release 1.1
+  a low pulse of any length, down to the minimum pulse width of the cells'
+  ``RESET_B`` (0.17 ns at slow with a sharp edge), alone or together with the
+  other reset, resets its domain as a long one does. The sample domain leaves
+  reset 21 ``clk_smp`` cycles and the hclk domain 9 ``hclk`` cycles after the
+  first edge that samples the pin high, so the first element is taken at edge
+  r+22 and the first AHB transfer served at edge r+10 (interface
+  specification, section Clocks and resets). Release 1.0 needed each reset low
+  for at least 8 ``hclk`` cycles (160 ns) and left a shorter pulse
+  unspecified.
 * The chip bounds its own path to ``rst_n`` and ``hresetn``. Inside the block
   the path from the pin to the synchronisers takes at most 1.361 ns at slow.
 * ``test_mode`` and ``mbist_en`` are static in each mode. ``mbist_start`` is
@@ -74,8 +81,10 @@ configuration commit            toggle through a two-flop synchroniser; the
 grid, record and status reads   request and acknowledge toggles; address
                                 and answer held until the other side takes
                                 them
-each reset into the other       asynchronous assertion, two-flop release,
-domain                          used there as a synchronous clear
+each reset into the other       the domain's counted reset (asynchronous
+domain                          assertion, release after the count) through
+                                a two-flop synchroniser, used there as a
+                                synchronous clear
 ``mbist_start``                 two-flop synchroniser into ``clk_smp``
 =============================== ==========================================
 
