@@ -53,7 +53,7 @@ Second round
 Id    Failing case                                          Severity Fix                                                  Test or run                                State
 ===== ===================================================== ======== ==================================================== ========================================== ========
 DR-15 The block never learns its slot in the frame, so      high     SLOT_SET register loads n_s at a slot marker; a      +test=markers, lost marker and SLOT_SET    closed
-      references are off after a start mid-frame or a               slot timer advances n_s across a missed marker
+      references are off after a start mid-frame or a                slot timer advances n_s across a missed marker
       lost marker
 DR-16 Tag and grid labels cannot be tied to records after   high     two-beat records carry the label; a MAP record for   +test=full and +test=labels, record order  closed
       a merge                                                        every merged label; record window by label           and AHB record window
