@@ -62,6 +62,7 @@
       "+test=ahb",
       "+test=backpressure",
       "+test=resets",
+      "+test=short_resets +start=running",
       "+test=mbist",
       "+test=noise",
       "+test=markers",
