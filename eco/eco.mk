@@ -113,8 +113,14 @@ $(ECO_PATHS_DIR)/%.touched.rpt: $(ECO_PATHS_DIR)/slow.spef $(ECO_PATHS_DIR)/fast
 	PATHS_REPORT=$(abspath $@) ECO_TOUCHED_NETS=$(abspath $(ECO_RESULTS)/touched_nets.txt) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/report_touched.tcl) RUN_LOG_NAME_STEM=6_touched_$*
 
+# and the fall of each reset pin into the other domain's first synchroniser stage, through the clear arcs
+$(ECO_PATHS_DIR)/reset_assertion.rpt: $(ECO_PATHS_DIR)/slow.spef eco/report_reset_assertion.tcl
+	RESET_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) PATHS_SDC=$(abspath constraints/func.sdc) \
+	PATHS_SPEF=$(abspath $(ECO_PATHS_DIR)/slow.spef) PATHS_REPORT=$(abspath $@) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/report_reset_assertion.tcl) RUN_LOG_NAME_STEM=6_reset_assertion
+
 ECO_PATH_REPORTS = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(ECO_PATHS_DIR)/$(mode)_$(corner).rpt \
-  $(ECO_PATHS_DIR)/$(mode)_$(corner).touched.rpt))
+  $(ECO_PATHS_DIR)/$(mode)_$(corner).touched.rpt)) $(ECO_PATHS_DIR)/reset_assertion.rpt
 
 eco-paths: $(ECO_PATH_REPORTS)
 	@for report in $^; do sed -n '1,$(shell expr $(PATHS_COUNT) + 1)p' $$report; done
