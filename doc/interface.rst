@@ -38,7 +38,9 @@ and their counters, so that the pins reset the domains directly.
 
 A low pulse of any length on ``rst_n`` or ``hresetn`` resets its domain, down
 to the minimum pulse width of a flip-flop's ``RESET_B`` in the kit's Liberty
-(0.17 ns at the slow corner with a sharp edge). The pulse clears the
+(0.17 ns at the slow corner with a sharp edge, 0.85 ns with a 0.5 ns
+transition, so the chip's driver and wire decide the figure at the pin). The
+pulse clears the
 synchroniser at once, and the domain's reset then lasts until the counter has
 run, so it is never shorter than 21 clk_smp cycles (171 ns) or 9 hclk cycles
 (180 ns). A short pulse therefore has the outcome of a long one: the other
@@ -78,11 +80,16 @@ Each domain's reset also reaches the other domain through a two-flop
 synchroniser that neither domain resets. The other domain uses the result
 only as a synchronous clear of its end of the crossings, so a domain that is
 not itself in reset sees only synchronous changes. The hclk side takes the
-sample domain as in reset from at most 3 hclk edges after ``rst_n`` falls
-until 2 or 3 hclk edges after the sample domain leaves reset. The sample side
-takes the hclk domain as in reset from at most 3 clk_smp edges after
-``hresetn`` falls until 2 or 3 clk_smp edges after the hclk domain leaves
-reset.
+sample domain as in reset from at most 3 hclk edges after ``rst_n`` falls.
+Counting hclk edges h+1, h+2 and so on from the first one after the sample
+domain leaves reset, a crossing read whose address phase is sampled at h+2 or
+earlier gets ERROR, one at h+3 gets ERROR or is served, and one at h+4 or
+later is served. The sample side takes the hclk domain as in reset from at
+most 3 clk_smp edges after ``hresetn`` falls until 2 or 3 clk_smp edges after
+the hclk domain leaves reset. These bounds rest on the assertion path from
+each pin to the other domain's first synchroniser stage, which runs through
+two flip-flop clear arcs and is held within the 8.0 ns bound of the
+asynchronous inputs by a report of its own (plan, section Release 1.1).
 
 * ``rst_n`` alone: the sample domain returns to its reset state. Tags in
   flight are lost, and the slot in progress is abandoned without records. The
@@ -93,11 +100,22 @@ reset.
   ``re_slot_start`` after the reset ends.
 * ``hresetn`` alone: the hclk-side registers return to their reset values. A
   transfer in progress is abandoned. The sample domain keeps its active
-  configuration and keeps running. A commit that the sample side has not yet
-  applied is discarded, and a read that it is serving is answered into the
-  cleared crossing and dropped. Only the crossing logic is cleared.
+  configuration and keeps running. A commit that the sample side holds is
+  applied if its slot marker is sampled at or before the first clk_smp edge
+  after ``hresetn`` falls, may be applied or discarded if the marker comes one
+  edge later, and is discarded if it comes later still. A read that the
+  sample side is serving is answered into the cleared crossing and dropped.
+  Only the crossing logic is cleared.
 * Both resets, overlapping in either order or together: each domain is reset
   as if alone. The crossings start clean once both domains have left reset.
+* While the hclk domain is in reset (up to edge r+9 of hclk) the slave holds
+  ``hreadyout`` high, ``hresp`` low and ``hrdata`` at 0, so a transfer then
+  gets OKAY and has no effect.
+* A COMMIT write in the first 3 hclk edges after ``rst_n`` falls, before the
+  hclk side takes the sample domain as in reset, may or may not be sent. If it
+  is sent, the sample reset loses it and it clears the staged SLOT_SET load
+  bit; otherwise the bit stays staged. The staging bank keeps its values
+  either way.
 * A transfer presented in the first cycle after a reset ends is served
   normally. An AHB transfer started while the hclk side takes the sample
   domain as in reset is answered with ERROR if it is a status, grid or record
@@ -618,6 +636,11 @@ port B. ``mbist_done`` rises when all macros are finished and stays high
 until the next start. ``mbist_fail`` is high if any macro failed. The fail
 flag of each macro is in status MBIST, in the order grid store 0 to 7,
 reference store 0 to N_RS-1, label buffer, merge table, stats 0, stats 1.
+
+A rising edge of ``mbist_start`` counts only once the sample domain is out of
+reset: the pin must be sampled high at clk_smp edge r+22 or later after
+``rst_n`` (a level already high then also starts a run). A tester waits at
+least 22 clk_smp cycles after ``rst_n`` rises.
 
 Both MBIST outputs are low after a reset of the sample domain, and stay low
 with ``mbist_en`` low. ``mbist_fail`` is the OR of the fail flags, which a
