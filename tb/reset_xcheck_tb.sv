@@ -9,7 +9,7 @@ module reset_xcheck_tb;
   localparam real SMP_PERIOD_NS = 8.138;
   localparam real HCLK_PERIOD_NS = 20.0;
   localparam real HCLK_OFFSET_NS = 3.1;
-  // each reset low for at least 8 hclk cycles; twice that here
+  // both resets held long, so that the check starts from a settled release in either release
   localparam int  RESET_HCLK_CYCLES = 16;
   // samples on each clock after both resets are released
   localparam int  CHECK_SMP_CYCLES = 512;
