@@ -154,3 +154,24 @@ built = "build/eco/handoff/ir/*.png"
 [[rebuilt]]
 committed = "views/manifest.tsv"
 built = "build/eco/handoff/manifest.tsv"
+
+# FAULTS OF THE OWN CHECKS ON RELEASE 1.1
+# Each damages a built file of the ECO in the copy; the own check, run on the ECO's inputs, prints the name of what
+# it misses. The own checks' other faults run in release 1.0's configuration on the same scripts.
+
+# scan flush: held and the release counter bit that the ECO put after it in chain 3 swapped in the ECO's chain list
+[[fault]]
+name = "eco_chain_pair_swapped"
+build = "python3 tests/faults/swap_chain_pair.py build/flow/results/ihp-sg13g2/holyoke_rgm/eco/scan_chains.txt --chain 3 --position 168"
+command = "make scan-flush FINAL_RESULTS=build/flow/results/ihp-sg13g2/holyoke_rgm/eco CHECKS_SCRATCH=build/scratch/eco_checks"
+says = "run_scan_flush: chain 3 order FAIL"
+needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/eco/6_final.v"]
+
+# reset X check: done, the domain reset after the release count, without its reset in the built copy of the patched
+# RTL; the count bits without theirs are not caught, since done still starts low
+[[fault]]
+name = "eco_release_done_reset_dropped"
+build = "sed -i \"/^      done <= 1'b0;$/d\" build/eco/src/rtl/rgm_reset_sync.sv"
+command = "make reset-xcheck RTL_LIST=build/eco/src/files.f FINAL_RESULTS=build/flow/results/ihp-sg13g2/holyoke_rgm/eco CHECKS_SCRATCH=build/scratch/eco_checks"
+says = "rtl: OUTPUT mbist_done: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/eco/6_final.v"]
