@@ -16,3 +16,20 @@ holyoke_rgm,synth_cells,33301
 holyoke_rgm,tag_latency_spread_cycles,0
 holyoke_rgm,timed_endpoints,47383
 holyoke_rgm,wire_length_um,2.82098e+06
+holyoke_rgm-eco,bench_missed_prbs,0
+holyoke_rgm-eco,bench_record_latency_cycles,3031
+holyoke_rgm-eco,bench_tag_latency_cycles,16
+holyoke_rgm-eco,cell_area_um2,752789
+holyoke_rgm-eco,core_area_um2,4.71837e+06
+holyoke_rgm-eco,die_area_um2,5.16657e+06
+holyoke_rgm-eco,excepted_endpoints,4266
+holyoke_rgm-eco,exceptions,39
+holyoke_rgm-eco,hold_slack_ns,0.058797
+holyoke_rgm-eco,max_delays_ns,8
+holyoke_rgm-eco,period_ns,8.138
+holyoke_rgm-eco,power_mw,35.0472
+holyoke_rgm-eco,setup_slack_ns,0.634957
+holyoke_rgm-eco,synth_cells,33375
+holyoke_rgm-eco,tag_latency_spread_cycles,0
+holyoke_rgm-eco,timed_endpoints,47477
+holyoke_rgm-eco,wire_length_um,2.82294e+06
