@@ -66,7 +66,8 @@ DR-19 A 60 to 30 kHz switch can land mid-slot               high     at 60 kHz t
                                                                      start, override too
 DR-20 A reset of one domain clears flops of the running     high     the other domain's copy is synchronised at           +test=resets; crossings check after layout closed
       domain asynchronously                                          assertion and release and clears only
-                                                                     synchronously; minimum reset 8 hclk cycles
+                                                                     synchronously; minimum reset 8 hclk cycles in
+                                                                     1.0, none in 1.1 (DR-24 to DR-31)
 ===== ===================================================== ======== ==================================================== ========================================== ========
 
 Layout round
@@ -89,3 +90,52 @@ DR-23 The mbist mode's hold paths into the BIST pins are    low      mbist_en fr
       never repaired: +0.028 ns at the fast corner                                                                        +0.059 ns
 ===== ===================================================== ======== ==================================================== ========================================== ========
 
+Release 1.1 round
+-----------------
+
+The reset release ECO was reviewed before its patch was written, on the
+requirements and the changed specification and plan, by working concrete
+cases through the changed RTL: pulses shorter than a clk_smp period at many
+phases of both clocks, both resets overlapping in each order, each reset in
+each cycle of a commit and of a status, grid and record read, a transfer in
+the first cycle after each reset, and scan shift and MBIST with the new
+registers. About 34,000 probe checks on the changed RTL found no fault in the
+crossing logic; four of the sweeps were seen failing on release 1.0's RTL.
+Nothing after synthesis, no metastability beyond hand analysis and no random
+start state was part of that review. The rows below are its findings; a row
+marked closed passed in the release run of 1.1 (``release-1.1``).
+
+===== ===================================================== ======== ==================================================== ========================================== ========
+Id    Failing case                                          Severity Fix                                                  Test or run                                State
+===== ===================================================== ======== ==================================================== ========================================== ========
+DR-24 An AHB transfer at hclk edges r+1 to r+9 after a      high     stated in the specification: the slave holds         +test=short_resets: r+9 write without      open
+      hresetn pulse gets OKAY while the hclk domain is               hreadyout high and hresp low while in reset, as AHB- effect, r+10 served
+      still in reset: a THR write is lost, an ID read                Lite asks, so the master starts at r+10. The
+      returns 0 (1.0: edge r+1 only)                                 proposed split (bus side released at r+2, only the
+                                                                     crossing end counted, wait states) changes the bus
+                                                                     state machine's logic, which this ECO does not copy;
+                                                                     left for the next RTL release
+DR-25 An mbist_start pulse that ends before clk_smp edge    high     specification and integration notes: a start counts  +test=mbist on the patch; MBIST on the     closed
+      r+22 is never seen and mbist_done never rises                  from edge r+22; the bench starts March C- after the  ECO's netlist
+                                                                     count
+DR-26 The bench and model kept release 1.0's two-cycle      high     model and bench follow the counts; timed pulse lines +test=short_resets, +test=resets; bench    closed
+      release and refused pulses under 8 hclk cycles, so             Q and H; the run short_resets                        copies with the counts one off fail
+      the change's own case could not be written
+DR-27 The fall of a reset pin reaches the other domain's    medium   each synchroniser takes the reset mux output next to ECO paths: 3.09 and 2.39 ns on the ECO's   closed
+      first stage through two clear arcs that the timer              it, not the tree; a report with clear arcs holds     layout; the synthesized netlist fails
+      leaves out, so the 3-edge bounds and SETTLE_CYCLES             both paths to the 8.0 ns bound
+      rest on an untimed path (22.2 ns on the synthesized
+      netlist)
+DR-28 A commit held when hresetn falls is still applied if  medium   specification states the window by clk_smp edge; no  +test=short_resets, hresetn in each cycle  closed
+      its slot marker comes at or just before the edge that          RTL change                                           of a COMMIT
+      sees the fall; the specification said discarded
+DR-29 The window in which the hclk side still takes the     low      specification gives ERROR up to h+2, either at h+3,  +test=short_resets, first accesses         closed
+      sample domain as in reset is not given per sampled             served from h+4
+      edge
+DR-30 The 0.17 ns minimum pulse is the flip-flop's at a     low      specification and integration notes give both and    none: a Liberty figure                     closed
+      sharp edge, not a figure at the pin (0.85 ns at 0.5            leave the pin figure to the chip
+      ns)
+DR-31 The integration, units and hand-off notes, the port   low      notes updated for 1.1; DR-20's minimum is replaced   review of the notes                        closed
+      list and DR-20 still gave the 8-cycle minimum, the             by DR-24 to DR-31
+      raw-pin path and 1.0's chains
+===== ===================================================== ======== ==================================================== ========================================== ========
