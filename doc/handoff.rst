@@ -8,9 +8,16 @@ sign-off configuration holds each equal to the one built (``[[rebuilt]]``).
 The large views are rebuilt and named, with size and SHA-256, in the
 manifest.
 
-Figures in this note come from the run ``make handoff`` on the layout whose
-``6_final.def`` has SHA-256 ``1e5c6b817447...``. ``views/manifest.tsv`` names
-that layout and the commit of its sources.
+The committed views are release 1.1's. ``make eco-handoff`` builds them in
+the same way from the ECO's layout into ``build/eco/handoff/``, with release
+1.1's bench and vectors for the power virus, and release 1.1's sign-off
+configuration holds them equal. ``make handoff`` still builds release 1.0's
+into ``build/handoff/`` for its own configuration.
+
+Figures in this note come from the run ``make handoff`` on release 1.0's
+layout, whose ``6_final.def`` has SHA-256 ``1e5c6b817447...``, unless 1.1 is
+named. ``views/manifest.tsv`` names release 1.1's layout and the commit of its
+sources.
 
 Views
 -----
@@ -123,9 +130,12 @@ propagated clocks.
   ``set_max_delay 8.0 -ignore_clock_latency``, which a Liberty arc cannot
   hold. Timed by the view, their slack reads up to 1.52 ns (slow), 0.97 ns
   (typical) and 0.66 ns (fast) better than on the netlist. The chip bounds
-  the path to these pins itself. From the pin to the synchronisers the block
-  takes at most 1.361 ns at slow (``rst_n`` to the ``hclk`` synchroniser),
-  0.816 ns at typical and 0.527 ns at fast, setup included.
+  the path to these pins itself. In release 1.0 the block took at most 1.361
+  ns at slow from the pin to the synchronisers (``rst_n`` to the ``hclk``
+  synchroniser), 0.816 ns at typical and 0.527 ns at fast, setup included. In
+  release 1.1 the other domain's synchroniser takes the counted reset, and the
+  fall from the pin reaches it through two clear arcs in 3.092 ns (``rst_n``)
+  and 2.387 ns (``hresetn``) at slow (report of the ECO paths).
 
 Abstract
 --------

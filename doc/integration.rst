@@ -63,10 +63,16 @@ Clocks and resets
   specification, section Clocks and resets). Release 1.0 needed each reset low
   for at least 8 ``hclk`` cycles (160 ns) and left a shorter pulse
   unspecified.
+* While the hclk domain is in reset, up to edge r+9, the AHB slave answers
+  OKAY with no effect, as AHB-Lite asks of a slave in reset. The chip's master
+  starts no transfer to the block before edge r+10 after ``hresetn`` rises
+  (in 1.0: r+2). This is an open item of release 1.1 (review row DR-24).
 * The chip bounds its own path to ``rst_n`` and ``hresetn``. Inside the block
-  the path from the pin to the synchronisers takes at most 1.361 ns at slow.
+  the fall of each pin reaches the other domain's synchroniser in at most
+  3.092 ns at slow (1.0: 1.361 ns by the raw pin).
 * ``test_mode`` and ``mbist_en`` are static in each mode. ``mbist_start`` is
-  synchronised inside.
+  synchronised inside; a tester raises it no earlier than 22 ``clk_smp``
+  cycles after ``rst_n`` rises (edge r+22).
 
 Crossings
 ---------
@@ -131,8 +137,11 @@ Test
 ----
 
 Eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``): chain 7 on
-``hclk``, chains 0 to 6 on ``clk_smp``, 827 or 828 flops each on ``clk_smp``
-and 276 on ``hclk``. ``scan_en`` has its own buffer tree. ``test_mode``
+``hclk``, chains 0 to 6 on ``clk_smp``. Release 1.1 has 827 to 829 flops in
+each ``clk_smp`` chain (829 in chains 1 to 3, which took the six new
+flip-flops of the sample domain's release counter) and 280 on ``hclk``;
+``build/flow/results/ihp-sg13g2/holyoke_rgm/eco/scan_chains.txt`` lists them
+in order. ``scan_en`` has its own buffer tree. ``test_mode``
 bypasses the reset synchronisers and opens every clock gate.
 
 MBIST runs March C- on all 13 macros in parallel at ``clk_smp`` through the
