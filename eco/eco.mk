@@ -157,3 +157,11 @@ eco-function: $(ECO_VECTOR_DIR)/done
 eco-signoff: $(ECO_VECTOR_DIR)/done $(ECO_RESULTS)/6_final.gds eco-paths eco-handoff
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --release; verdict=$$?; \
 	$(MAKE) --no-print-directory -k eco-checks eco-check-timing-model && exit $$verdict
+
+# ROUTED LAYOUT PICTURE OF RELEASE 1.1
+# the README's picture, as make routed-image draws release 1.0's
+.PHONY: eco-routed-image
+eco-routed-image: $(ECO_RESULTS)/6_final.gds flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_PNG=$(ECO_DIR)/routed.png \
+	  $(OPENROAD) -no_init -exit flow/layout_image.tcl
+	convert $(ECO_DIR)/routed.png -resize 720x -colors 256 doc/images/routed.png
