@@ -10,3 +10,6 @@ signoff-5,7ca0e5b,2,routed,33301,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,7
 mutants-bench,8875347,2,rtl,,,,,,,,,,function groups on the bench that compares outputs in every cycle: mutants 26 of 30 and 19 of 20
 release-1.0,85b664a,2,routed,33301,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,751853,make signoff from a fresh clone: SIGNOFF PASS under --release; 32 checks and every own check pass; 2282 s
 extra-drc,0bc7546,2,routed,33301,2655.84 x 1776.60,53.00,,,,,0,751853,the kit's extra DRC rules alone on route-5: 0 markers in 14942 s
+eco-1,e0139f2,2,routed,33375,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,752789,reset release ECO on route-5: 31 cells added; 0 moved or removed; 64 nets rerouted
+signoff-eco-1,222c42e,2,routed,33375,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,752789,whole sign-off of the ECO configuration with --record: SIGNOFF PASS; 31 checks pass
+release-1.1,e0139f2,2,routed,33375,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,752789,make signoff from a fresh clone: both configurations SIGNOFF PASS under --release (31 and 33 checks); every own check passes; 3495 s
