@@ -103,18 +103,15 @@ registers. About 34,000 probe checks on the changed RTL found no fault in the
 crossing logic; four of the sweeps were seen failing on release 1.0's RTL.
 Nothing after synthesis, no metastability beyond hand analysis and no random
 start state was part of that review. The rows below are its findings; a row
-marked closed passed in the release run of 1.1 (``release-1.1``).
+marked closed passed in the release run of 1.1 (``release-1.1``), DR-24 in that of 1.2.
 
 ===== ===================================================== ======== ==================================================== ========================================== ========
 Id    Failing case                                          Severity Fix                                                  Test or run                                State
 ===== ===================================================== ======== ==================================================== ========================================== ========
-DR-24 An AHB transfer at hclk edges r+1 to r+9 after a      high     stated in the specification: the slave holds         +test=short_resets: r+9 write without      open
-      hresetn pulse gets OKAY while the hclk domain is               hreadyout high and hresp low while in reset, as AHB- effect, r+10 served
-      still in reset: a THR write is lost, an ID read                Lite asks, so the master starts at r+10. The
-      returns 0 (1.0: edge r+1 only)                                 proposed split (bus side released at r+2, only the
-                                                                     crossing end counted, wait states) changes the bus
-                                                                     state machine's logic, which this ECO does not copy;
-                                                                     left for the next RTL release
+DR-24 An AHB transfer at hclk edges r+1 to r+9 after a      high     release 1.2: the bus side leaves reset after r+1,    +test=bus_release on release 1.2's patch:  closed
+      hresetn pulse gets OKAY while the hclk domain is               ERROR at r+1, crossing accesses held to r+10 (review every transfer at r+1 to r+12 served,
+      still in reset: a THR write is lost, an ID read                rows DR-32 to DR-39); in 1.1 the slave answered OKAY held or refused (release-1.2); fails on
+      returns 0 (1.0: edge r+1 only)                                 with no effect up to r+9                             release 1.1's RTL
 DR-25 An mbist_start pulse that ends before clk_smp edge    high     specification and integration notes: a start counts  +test=mbist on the patch; MBIST on the     closed
       r+22 is never seen and mbist_done never rises                  from edge r+22; the bench starts March C- after the  ECO's netlist
                                                                      count
@@ -138,4 +135,51 @@ DR-30 The 0.17 ns minimum pulse is the flip-flop's at a     low      specificati
 DR-31 The integration, units and hand-off notes, the port   low      notes updated for 1.1; DR-20's minimum is replaced   review of the notes                        closed
       list and DR-20 still gave the 8-cycle minimum, the             by DR-24 to DR-31
       raw-pin path and 1.0's chains
+===== ===================================================== ======== ==================================================== ========================================== ========
+
+Release 1.2 round
+-----------------
+
+The bus-side release was reviewed before its patch was written, on the
+requirements and the changed specification and plan, with release 1.1's RTL
+as the starting point. The review worked transfers at each hclk edge from
+r+0 to r+12 after ``hresetn`` for every kind of access, pulses in each cycle
+of a transfer, ``hready`` held low by another slave, back-to-back transfers,
+both resets overlapping, and scan and MBIST with the new register, by hand
+and in three small cycle and Monte Carlo models of the bus side and the
+crossings (random clock phase, path delays of 0.3 to 8.0 ns, random
+resolution of a first stage that samples a change). No RTL, netlist or
+formal check and no random start state was part of that review. Each row's
+fix is in the specification or plan of release 1.2; a row marked closed
+passed in the release run of 1.2 (``release-1.2``) or needs no run.
+
+===== ===================================================== ======== ==================================================== ========================================== ========
+Id    Failing case                                          Severity Fix                                                  Test or run                                State
+===== ===================================================== ======== ==================================================== ========================================== ========
+DR-32 A master that leaves reset one hclk edge before the   high     specification and integration notes: hresetn rises   none: an integration rule;                 closed
+      block has its first transfer sampled at the block's            synchronously to hclk, timed at the block's pin      +test=bus_release releases the bench
+      edge r and answered OKAY without effect                        against the masters, as AHB-Lite asks; outside that  master with the block
+                                                                     timing the loss is stated
+DR-33 A transfer in its data phase when a 0.17 ns hresetn   medium   specification: every master is reset by the same     +test=bus_release, pulses in COMMIT waits, closed
+      pulse comes ends OKAY without effect at a master that          pulse and takes nothing from the reset outputs; the  held reads and write data phases
+      the pulse does not reset                                       chip stretches the pulse for masters with a longer
+                                                                     minimum
+DR-34 With both resets overlapping, a crossing access at    medium   specification: the sample reset's ERROR comes first, none yet: the bench has no crossing access open
+      r+2 to r+9 is given both ERROR (sample domain in               at the first edge at which the access waits and the  at r+2 to r+9 with the sample domain in
+      reset) and held then served (crossing end in reset)            hclk side takes the sample domain as in reset        reset
+DR-35 A crossing read that a sample reset ends with ERROR   medium   specification: bounds of reads ended by ERROR (10,   +test=bus_release, wait states of every    closed
+      waits up to 9, 11 and 16 cycles (status, grid,                 12 and 17) beside those of reads served              transfer against the table
+      record), over the table's 7, 9 and 14
+DR-36 A staging write or a COMMIT after a COMMIT waits for  medium   specification: at most 5 wait states after a COMMIT  +test=bus_release, a staging write and a   closed
+      the acknowledge, which the table gave as 0 or without                                                               COMMIT right behind a COMMIT (4 each)
+      a figure
+DR-37 The hclk side's view of a falling rst_n was given     medium   specification: running up to f+2, either way at f+3, +test=bus_release, rst_n falling in each   closed
+      only as within 3 edges, so a COMMIT ending at f+3              in reset from f+4; the same form for the sample      hclk cycle of a COMMIT and a status read
+      could be read as due an ERROR                                  side's view of hresetn
+DR-38 The plan did not say how the hclk reset net is split, medium   plan: the start's tree and mux take held for the bus ECO run record: reset pins traced; sign-   closed
+      which mux drives which part, or what the ECO adds              side; a copied mux of done drives the crossing end;  off recovery and removal
+                                                                     cells and nets counted
+DR-39 Release table wording: 10-k+7 wrong above k = 10;     low      specification: max(0, 10-k); the rows added; r+2,    review of the text                         closed
+      wrong-size and read-only accesses missing; the first           r+10 and h+4 named
+      cycle after a reset ambiguous
 ===== ===================================================== ======== ==================================================== ========================================== ========

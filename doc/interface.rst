@@ -40,22 +40,29 @@ A low pulse of any length on ``rst_n`` or ``hresetn`` resets its domain, down
 to the minimum pulse width of a flip-flop's ``RESET_B`` in the kit's Liberty
 (0.17 ns at the slow corner with a sharp edge, 0.85 ns with a 0.5 ns
 transition, so the chip's driver and wire decide the figure at the pin). The
-pulse clears the
-synchroniser at once, and the domain's reset then lasts until the counter has
-run, so it is never shorter than 21 clk_smp cycles (171 ns) or 9 hclk cycles
-(180 ns). A short pulse therefore has the outcome of a long one: the other
-domain sees it, and the toggle pairs at both ends are cleared together.
+pulse clears the synchroniser at once, and the counted reset then lasts until
+the counter has run, so it is never shorter than 21 clk_smp cycles (171 ns)
+or 9 hclk cycles (180 ns). A short pulse therefore has the outcome of a long
+one: the other domain sees it, and the toggle pairs at both ends are cleared
+together.
 
 Release timing. Edge r is the first rising edge of a domain's clock, after the
 reset asserts, at which its reset pin is sampled high; a pulse that falls and
-rises between two edges has the next edge as r. The synchroniser's second
-flip-flop rises after edge r+1, and the counter holds the domain in reset for
-RELEASE_CYCLES more edges, so the domain leaves reset after edge
-r+1+RELEASE_CYCLES: r+21 for clk_smp and r+9 for hclk. An element or marker
-sampled at edge r+22 of clk_smp is taken; one sampled at edge r+21 or earlier
-is ignored. An AHB transfer whose address phase is sampled at edge r+10 of
-hclk is served. A pin that rises within a flip-flop's recovery window of an
-edge can move r by one edge.
+rises between two edges has the next edge as r. A pin that rises within a
+flip-flop's recovery window of an edge can move r by one edge. The
+synchroniser's second flip-flop (``held``) rises after edge r+1, and the
+counter's ``done`` rises RELEASE_CYCLES edges later, after edge
+r+1+RELEASE_CYCLES.
+
+* The sample domain is one reset domain, on ``done``: it leaves reset after
+  edge r+21. An element or marker sampled at edge r+22 of clk_smp is taken;
+  one sampled at edge r+21 or earlier is ignored.
+* The hclk domain has two parts. The bus side (the AHB state machine, the
+  configuration staging bank, ``hreadyout``, ``hresp`` and ``hrdata``) leaves
+  reset after edge r+1, on ``held``. The crossing end (the commit and read
+  request toggles, the commit flags and the synchronisers of the
+  acknowledges) leaves reset after edge r+9, on ``done``. The sample domain
+  sees the hclk domain's reset through ``done``.
 
 The registers of the synchronisers:
 
@@ -68,36 +75,37 @@ u_smp_reset_sync.done       clk_smp held low                  reset by ``rst_n``
 u_bus_reset_sync.meta, held hclk    ``hresetn``, asynchronous reset by ``hresetn``; scan chain 7
 u_bus_reset_sync.count[2:0] hclk    held low                  reset by ``hresetn``; scan chain 7
 u_bus_reset_sync.done       hclk    held low                  reset by ``hresetn``; scan chain 7
+u_ahb.early_transfer        hclk    none                      scan chain 7
 =========================== ======= ========================= =====================================
 
-In test mode the domains take their reset pins directly, not ``done``.
+In test mode every part of both domains takes its reset pin directly. Once
+``done`` is high its counter stops until the next reset.
+``u_ahb.early_transfer`` has no reset: it takes the address phase's transfer
+flag at every hclk edge, and is read only in the cycle after edge r+1.
 
-``done`` is the domain's reset: the clk_smp domain is in reset while
-``u_smp_reset_sync.done`` is low, the hclk domain while ``u_bus_reset_sync.done``
-is low. Once ``done`` is high its counter stops until the next reset.
-
-Each domain's reset also reaches the other domain through a two-flop
+Each domain's counted reset also reaches the other domain through a two-flop
 synchroniser that neither domain resets. The other domain uses the result
 only as a synchronous clear of its end of the crossings, so a domain that is
-not itself in reset sees only synchronous changes. The hclk side takes the
-sample domain as in reset from at most 3 hclk edges after ``rst_n`` falls.
-Counting hclk edges h+1, h+2 and so on from the first one after the sample
-domain leaves reset, a crossing read whose address phase is sampled at h+2 or
-earlier gets ERROR, one at h+3 gets ERROR or is served, and one at h+4 or
-later is served. The sample side takes the hclk domain as in reset from at
-most 3 clk_smp edges after ``hresetn`` falls until 2 or 3 clk_smp edges after
-the hclk domain leaves reset. These bounds rest on the assertion path from
-each pin to the other domain's first synchroniser stage, which runs through
-two flip-flop clear arcs and is held within the 8.0 ns bound of the
-asynchronous inputs by a report of its own (plan, section Release 1.1).
+not itself in reset sees only synchronous changes. The view is given by the
+edges at which the receiving logic acts on it. With f+1 the first hclk edge
+after ``rst_n`` falls, the hclk side takes the sample domain as running up to
+edge f+2, either way at f+3, and as in reset from f+4. With h+1 the first
+hclk edge after the sample domain leaves reset, it takes it as in reset up to
+h+2, either way at h+3, and as running from h+4. The sample side's view of
+the hclk domain follows ``u_bus_reset_sync.done`` in the same way, counted
+in clk_smp edges: with g+1 the first clk_smp edge after ``hresetn`` falls,
+running up to g+2, either way at g+3 and in reset from g+4; after ``done``
+rises, in reset up to the second clk_smp edge, either way at the third and
+running from the fourth. These bounds rest on the
+assertion path from each pin to the other domain's first synchroniser stage,
+which runs through two flip-flop clear arcs and is held within the 8.0 ns
+bound of the asynchronous inputs by a report of its own (plan, section
+Release 1.1).
 
 * ``rst_n`` alone: the sample domain returns to its reset state. Tags in
-  flight are lost, and the slot in progress is abandoned without records. The
-  AHB slave answers every status, grid and record read with ERROR while it
-  takes the sample domain as in reset, and it sends no configuration (a
-  COMMIT write then has no effect). The hclk-side configuration registers
-  keep their values. The block ignores the element input until the first
-  ``re_slot_start`` after the reset ends.
+  flight are lost, and the slot in progress is abandoned without records.
+  The hclk-side configuration registers keep their values. The block ignores
+  the element input until the first ``re_slot_start`` after the reset ends.
 * ``hresetn`` alone: the hclk-side registers return to their reset values. A
   transfer in progress is abandoned. The sample domain keeps its active
   configuration and keeps running. A commit that the sample side holds is
@@ -108,18 +116,101 @@ asynchronous inputs by a report of its own (plan, section Release 1.1).
   Only the crossing logic is cleared.
 * Both resets, overlapping in either order or together: each domain is reset
   as if alone. The crossings start clean once both domains have left reset.
-* While the hclk domain is in reset (up to edge r+9 of hclk) the slave holds
-  ``hreadyout`` high, ``hresp`` low and ``hrdata`` at 0, so a transfer then
-  gets OKAY and has no effect.
-* A COMMIT write in the first 3 hclk edges after ``rst_n`` falls, before the
-  hclk side takes the sample domain as in reset, may or may not be sent. If it
-  is sent, the sample reset loses it and it clears the staged SLOT_SET load
-  bit; otherwise the bit stays staged. The staging bank keeps its values
-  either way.
-* A transfer presented in the first cycle after a reset ends is served
-  normally. An AHB transfer started while the hclk side takes the sample
-  domain as in reset is answered with ERROR if it is a status, grid or record
-  read, and is served if it is a configuration access.
+
+AHB transfers around a reset. Every transfer that a master may start is served
+with its effect, held by wait states until it is served, or answered with
+ERROR; none gets OKAY without its effect. While ``hresetn`` is low the slave
+holds ``hreadyout`` high, ``hresp`` low and ``hrdata`` at 0, as AHB-Lite asks
+of a slave in reset, so wait states come only after the pin rises.
+
+This rests on two rules of AHB-Lite that the chip must keep. First, every
+master that can address the block is reset by the same ``hresetn`` pulse, so
+a transfer in its data phase when ``hresetn`` falls ends with the reset
+outputs (OKAY) at a master that is itself in reset and takes nothing from it.
+The chip stretches the pulse for its masters where their own minimum pulse
+width is longer than the block's. Second, ``hresetn`` rises synchronously to
+hclk, after an hclk edge, and the chip times that rise at the block's pin
+(recovery and removal of ``u_bus_reset_sync.meta`` and ``held``, with the
+clock skew to the masters), so that the block and every master take the
+same edge as the first one with the reset released. A master that leaves
+reset one edge earlier than the block can have its first transfer sampled at
+the block's edge r and answered OKAY without effect. The fall may come at
+any time.
+
+A crossing access is a status, grid or record read, or a write of COMMIT with
+bit 0 set. For a transfer whose address phase is sampled at hclk edge r+k
+after ``hresetn`` rises:
+
+====== ==================================== ===============================================
+k      Transfer                             Outcome
+====== ==================================== ===============================================
+0      none                                 AHB-Lite: masters drive IDLE while HRESETn is
+                                            low and leave reset at edge r with the block,
+                                            so the first address phase is sampled at r+1
+1      any                                  ERROR, in the cycles after edges r+1 and r+2;
+                                            no effect
+2 to 9 configuration write or read, ID,     served as at any time: no wait state (one for
+       unmapped, read-only, wrong size,     the COMMIT), ERROR for a wrong size, and no
+       COMMIT with bit 0 clear              effect for a write to a read-only or unmapped
+                                            address
+2 to 9 crossing access                      held by wait states until edge r+10, then sent
+                                            and served as one sampled at r+10
+10 on  any                                  served as at any time
+====== ==================================== ===============================================
+
+A master may start at edge r+1, but only a transfer from edge r+2 on is
+served; as in release 1.0, the chip's masters start no transfer to the block
+before edge r+2 if they want it served. A transfer at r+1 holds ``hready``
+low at edge r+2, so the next address phase is sampled at r+3 or later.
+
+``rst_n`` and crossing accesses. A crossing access is answered with ERROR, and
+has no effect, at the first edge at which it waits and the hclk side takes the
+sample domain as in reset. This comes before the hold for the crossing end
+after ``hresetn``: a status, grid or record read is refused at its address
+edge, a COMMIT with bit 0 set at the edge that ends its first wait state, and
+a held crossing access at the first such edge of its hold. A crossing read
+already sent ends with ERROR if the sample reset takes its answer, as does
+one sent at f+1 to f+3 into a sample domain that is already in reset. A COMMIT
+that has been sent is served; if ``rst_n`` falls before the sample domain
+applies it, the sample reset loses it as it loses the active configuration,
+and the staged SLOT_SET load bit stays cleared. A COMMIT that ends with ERROR
+leaves the load bit staged. Configuration, ID and unmapped accesses are
+served during a sample reset as at any time.
+
+Wait states. Configuration reads, ID and unmapped accesses have none; a
+configuration write has none unless a commit is on its way. A COMMIT write always has at least one, since its data
+decides whether it crosses. After ``hresetn``, a crossing read sampled at r+k
+gets max(0, 10-k) more wait states than the same read sampled at r+10, and
+a COMMIT with bit 0 set max(1, 10-k) in all.
+The most that any transfer can wait, as cycles with ``hreadyout`` low (the
+first cycle of an ERROR included), counted with synchronisers that act at
+most at the third edge of the receiving clock and a record window that
+answers within 16 clk_smp cycles of its request:
+
+======================================= ================= ==================
+Transfer, address phase at edge r+k     Served            Ended by ERROR
+======================================= ================= ==================
+configuration write after a COMMIT      5                 --
+configuration read, ID, unmapped        0                 --
+COMMIT, bit 0 clear                     1, or 5 after     --
+                                        a COMMIT
+COMMIT, bit 0 set                       max(1, 10-k),     max(1, 10-k) + 1
+                                        or 5 after a
+                                        COMMIT
+status read                             max(0, 10-k) + 7  max(0, 10-k) + 10
+grid read                               max(0, 10-k) + 9  max(0, 10-k) + 12
+record read                             max(0, 10-k) + 14 max(0, 10-k) + 17
+======================================= ================= ==================
+
+A COMMIT with bit 0 set gets exactly max(1, 10-k) wait states when no commit
+is in flight and the hclk side takes the sample domain as running at the
+edge that sends it. Away from a reset, k is taken as 10 or more.
+
+A transfer sampled at edge r+2, the first after ``hresetn`` that the block
+serves, gets the outcome that the table gives. So does one sampled at r+10,
+the first after the crossing end leaves reset, and one sampled at h+4, the
+first at which the hclk side takes the sample domain as running after
+``rst_n``.
 
 Ports
 -----
@@ -532,9 +623,10 @@ Outputs between transfers. In a cycle with no transfer in its data phase,
 ``hreadyout`` is high and ``hresp`` low. ``hrdata`` changes only in the data
 phase of a read; it holds the last read's value between reads and in write
 data phases, and is 0 after ``hresetn``. The value that a read answered with
-ERROR leaves on ``hrdata`` is not specified; it holds as any other. Configuration registers are in hclk and answer with no
-wait state. Status, grid and record reads cross to clk_smp and answer after
-wait states.
+ERROR leaves on ``hrdata`` is not specified; it holds as any other.
+Configuration registers are in hclk and answer with no wait state, except
+COMMIT, which takes one. Status, grid and record reads cross to clk_smp and
+answer after wait states, bounded in section Clocks and resets.
 
 ================= ================================================================
 Address           Window
@@ -558,8 +650,10 @@ number held by each bank and half.
 
 Configuration registers (hclk). Writes go to a staging bank. A write of 1 to
 COMMIT sends the whole bank to the sample domain, which applies it at the
-next ``re_slot_start``. While a commit is on its way, a write to the staging
-bank waits (``hreadyout`` low).
+next ``re_slot_start``. The COMMIT write is held for one wait state, in which
+its data is taken, and sends at the edge that ends it. While a commit is on
+its way, a write to the staging bank or another COMMIT with bit 0 set waits
+(``hreadyout`` low).
 
 ======= =============== =========== ============================================
 Offset  Name            Reset       Fields
@@ -607,6 +701,8 @@ Offset  Name            Fields
 0x0A0   MBIST           [14:0] fail flag per macro, [16] done, [17] running
 0x0A4   NUM_COUNTS      [9:0] O of the last slot, [25:16] A
 ======= =============== =====================================================
+
+The four counters are 0 after a reset of the sample domain.
 
 Ordering. AHB transfers are served one at a time in order. A grid or record
 read and the sample domain's write of the same bank cannot meet, because a

@@ -197,3 +197,77 @@ The physical rules of the ECO:
 The ECO's sign-off configuration holds the start's ports, pin shapes and order,
 outline and placement, and bounds the cells added, removed, resized and moved
 and the nets rerouted. Its other limits are release 1.0's.
+
+Release 1.2: the bus-side release ECO
+-------------------------------------
+
+In release 1.1 the whole hclk domain waited for the release count, and the
+AHB slave answered OKAY with no effect up to edge r+9 after ``hresetn``.
+Release 1.2 splits the hclk domain in two (interface specification, section
+Clocks and resets). The bus side is released on the synchroniser's second
+flip-flop, as in release 1.0, and serves every access that stays in hclk
+from edge r+2. The crossing end keeps the counted release, which the short
+pulse guarantees of release 1.1 rest on, and an access that must cross waits
+for it with ``hreadyout`` low. A transfer sampled at edge r+1, while the bus
+side is still in reset, is answered with ERROR.
+
+Design:
+
+* ``u_bus_reset_sync`` gives three signals: the counted reset, the two-flop
+  release (``held`` through a test-mode mux), and a flag that is high in the
+  single cycle after edge r+1 (``held`` high, the count at 0, ``done`` low).
+  The clk_smp synchroniser is unchanged.
+* The AHB state machine, staging bank and outputs take the two-flop release.
+  The commit and read request toggles, the commit flags and the two
+  acknowledge synchronisers take the counted reset, as does the sample
+  side's synchroniser of the hclk reset.
+* A COMMIT write is held for one wait state, in which its data is seen, and
+  is sent, held or refused at the edge that ends it. This closes the window
+  in which a COMMIT could end OKAY while the sample domain had just gone into
+  reset.
+* A crossing read whose address comes before the crossing end is released
+  waits in a new state of the bus state machine and is sent at edge r+10.
+* ``u_ahb.early_transfer`` (no reset) records whether a transfer was sampled
+  at each edge. In the cycle after edge r+1, ``hreadyout`` is forced low and
+  ``hresp`` high when it is set, and the state machine takes the error's
+  second cycle at edge r+2.
+
+The reset nets. Since release 1.1 the start's hclk test-mode mux takes
+``done`` and drives one buffered tree to every hclk flip-flop's ``RESET_B``
+(about 290 pins). The ECO gives that mux ``held`` again, as in release 1.0,
+so the existing tree becomes the bus side's reset unchanged. The eight
+flip-flops of the crossing end (``commit_req``, ``commit_busy``,
+``commit_load``, ``read_req`` and both stages of the two acknowledge
+synchronisers) and the sample side's synchroniser of the hclk reset move to
+a new net, driven by a copy of the patched synthesis's mux of ``done`` and
+the pin. Both nets are timed by sign-off's recovery and removal checks in
+every mode.
+
+The ECO works on release 1.1's routed database, which ``make`` rebuilds from
+release 1.0's sources and release 1.1's patch, with a second patch on top.
+Release 1.2's netlist change is larger than 1.1's: the next-state logic of
+the bus state machine and of the registers that depend on the commit and
+read decisions changes, as do both outputs. The ECO therefore takes from the
+synthesis of the patched RTL the whole fan-in cone, back to register outputs
+and ports, of each register and output whose logic the patch changes, and
+connects it in place of the start's. The cones of eleven registers (the three
+state bits, ``hreadyout``, ``hresp``, ``read_req``, the three commit flags, the
+staged load bit, and ``hrdata[8]``, since a SLOT_SET read returns the next
+load bit, which a COMMIT clears), of the two outputs, of the new flip-flop
+and of the crossing end's reset come to 270 cells, the flip-flop included.
+The equivalence check of sign-off found ``hrdata[8]``, which the first list
+left out. Seven buffers keep the nets that the cones load within the fanout
+limit of 8, and three put a buffer between a port and the new logic where the
+flow's repair had left an inverter on the port. Start gates that then drive
+nothing, 53 of them, are removed, and the sign-off configuration names them. Every other physical rule of release 1.1 holds:
+no start cell moves, new cells take free sites beside their logic, the new
+flip-flop joins chain 7 on the nearest hclk scan-enable net, resets are
+controlled from the pins in test mode, only what the ECO touched is
+repaired, routing is incremental and fill is rebuilt only where cells
+changed.
+
+One rule cannot be kept: every hclk leaf of the start drives 8 sinks, the
+Liberty fanout limit, so no existing leaf can take the new flip-flop. It
+gets a new leaf buffer of the leaves' own cell (``sg13g2_buf_8``) on the
+nearest level-3 branch net with room, as deep in the tree as every other
+hclk leaf.
