@@ -129,7 +129,9 @@ eco-paths: $(ECO_PATH_REPORTS)
 # make handoff on the ECO's layout, with the patched bench and its vectors for the power virus
 ECO_HO = $(ECO_DIR)/handoff
 ECO_HANDOFF_VARIABLES = HO=$(ECO_HO) HO_DEF=$(ECO_RESULTS)/6_final.def HO_GDS=$(ECO_RESULTS)/6_final.gds \
-  HO_BENCH=$(ECO_SRC)/tb/holyoke_rgm_tb.sv HO_VECTOR_DIR=$(ECO_VECTOR_DIR) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
+  HO_BENCH=$(ECO_SRC)/tb/holyoke_rgm_tb.sv HO_VECTOR_DIR=$(ECO_VECTOR_DIR) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
+  HO_BUILD_TARGET=eco-handoff HO_SOURCES="rtl constraints flow tools/synth.tcl tools/tools.mk design.json \
+  eco/reset_release.patch eco/reset_release.tcl eco/design.json eco/eco.mk"
 
 eco-handoff: $(ECO_VECTOR_DIR)/done $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARIABLES)

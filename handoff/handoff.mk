@@ -17,6 +17,9 @@ HO_LEFS = $(HO_TECH_LEF) $(HO_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(SRA
 HO_RULES = $(HO_PLATFORM)/IHP_rcx_patterns.rules
 HO_VERSION = $(shell $(HO_OPENROAD) -version)
 HO_LIMITS = signoff/holyoke_rgm.limits.toml
+# the make target and the sources that the manifest names; an ECO's views add eco/
+HO_BUILD_TARGET = handoff
+HO_SOURCES = rtl constraints flow tools/synth.tcl tools/tools.mk design.json
 
 # CORNERS
 # sign-off's: slow with max RC, typical, fast with min RC. Its extraction takes the flow's nominal rules and max and
@@ -185,7 +188,8 @@ HO_MANIFEST_VIEWS = \
   --view ir_map_VSS $(HO)/ir/VSS_drop.png "VSS drop map" "handoff/ir_report.py"
 
 $(HO)/manifest.tsv: $(HO_SMALL) $(HO_LARGE) handoff/manifest.py FORCE
-	python3 handoff/manifest.py --layout $(HO_DEF) --stamp $(HO_WORK)/layout.sha256 --out $@.new $(HO_MANIFEST_VIEWS)
+	python3 handoff/manifest.py --layout $(HO_DEF) --stamp $(HO_WORK)/layout.sha256 --target $(HO_BUILD_TARGET) \
+	  --sources $(HO_SOURCES) --out $@.new $(HO_MANIFEST_VIEWS)
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 handoff: $(HO)/manifest.tsv

@@ -5,7 +5,8 @@ import sys
 from pathlib import Path
 
 # SOURCES OF THE LAYOUT
-# the commit of a view's layout is the last one that changed these; '+modified' when the work tree differs there
+# the commit of a view's layout is the last one that changed these (an ECO's layout adds eco/); '+modified' when
+# the work tree differs there
 LAYOUT_SOURCES = ("rtl", "constraints", "flow", "tools/synth.tcl", "tools/tools.mk", "design.json")
 COLUMNS = ("view", "file", "use", "generator", "run", "commit", "bytes", "sha256")
 
@@ -23,11 +24,11 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def layout_commit():
+def layout_commit(sources):
     try:
-        commit = subprocess.run(["git", "log", "-1", "--format=%h", "--", *LAYOUT_SOURCES], check=True,
+        commit = subprocess.run(["git", "log", "-1", "--format=%h", "--", *sources], check=True,
                                 capture_output=True, text=True).stdout.strip()
-        changed = subprocess.run(["git", "status", "--porcelain", "--", *LAYOUT_SOURCES], check=True,
+        changed = subprocess.run(["git", "status", "--porcelain", "--", *sources], check=True,
                                  capture_output=True, text=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError) as error:
         fail(f"git cannot name the layout's commit: {error}")
@@ -42,6 +43,8 @@ def main():
     parser.add_argument("--stamp", type=Path, required=True, help="the hashes that the views were made from")
     parser.add_argument("--view", nargs=4, action="append", required=True, metavar=("NAME", "FILE", "USE", "GENERATOR"))
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--target", default="handoff", help="the make target that builds the views")
+    parser.add_argument("--sources", nargs="+", default=list(LAYOUT_SOURCES), help="the layout's source paths")
     args = parser.parse_args()
 
     if not args.layout.is_file():
@@ -50,8 +53,11 @@ def main():
     if not args.stamp.is_file() or layout_sha not in args.stamp.read_text():
         fail(f"{args.layout} is not the layout that the views were made from (it changed during the build): "
              "run make handoff again")
-    run = f"make handoff, layout {args.layout.name} {layout_sha[:12]}"
-    commit = layout_commit()
+    for source in args.sources:
+        if not Path(source).exists():
+            fail(f"no layout source {source}")
+    run = f"make {args.target}, layout {args.layout.name} {layout_sha[:12]}"
+    commit = layout_commit(args.sources)
     rows = ["\t".join(COLUMNS)]
     for name, file, use, generator in args.view:
         path = Path(file)
