@@ -147,13 +147,14 @@ include flow/backend.mk
 include signoff/checks.mk
 include handoff/handoff.mk
 include eco/eco.mk
+include eco/bus_release.mk
 # LANDING CHECK
-# release 1.0's model, bench and placed design, then release 1.1's model and bench
-ci: model-test function check-floorplan early equivalence eco-model-test eco-function
+# release 1.0's model, bench and placed design, then the model and bench of releases 1.1 and 1.2
+ci: model-test function check-floorplan early equivalence eco-model-test eco-function eco2-model-test eco2-function
 
 # SIGN-OFF
-# Every result from an empty build folder, release 1.0 and then release 1.1. For each: vectors, layout (for 1.1 the
-# ECO on 1.0's layout), the worst paths, the hand-off views, the sign-off tool's release run, then the project's
+# Every result from an empty build folder, releases 1.0, 1.1 and 1.2 in turn. For each: vectors, layout (for 1.1
+# the ECO on 1.0's layout, for 1.2 the ECO on 1.1's), the worst paths, the hand-off views, the sign-off tool's release run, then the project's
 # own checks, which read its parasitics and drop files, and the timing-model check. The checks run whatever the
 # verdict; the target fails if any part fails.
 .PHONY: signoff signoff-1.0
@@ -162,16 +163,18 @@ signoff-1.0: vectors final paths handoff
 	$(MAKE) --no-print-directory -k checks check-timing-model && exit $$verdict
 
 signoff:
-	$(MAKE) --no-print-directory -k signoff-1.0 eco-signoff
+	$(MAKE) --no-print-directory -k signoff-1.0 eco-signoff eco2-signoff
 
 # KIT'S EXTRA DRC RULES
-# Alone, on a copy of the final layout, as a record beside the sign-off: a release of over 10,000 cells leaves them
-# out. They ran for hours on this die; the configuration multiplies the time-outs.
+# Alone, on a copy of a final layout (release 1.0's unless EXTRA_DRC_RESULTS names another), as a record beside
+# the sign-off: a release of over 10,000 cells leaves them out. They ran for hours on this die; the configuration
+# multiplies the time-outs.
 EXTRA_DRC_DIR = build/extra_drc
+EXTRA_DRC_RESULTS = $(ORFS_RESULTS)
 .PHONY: extra-drc
-extra-drc: $(ORFS_RESULTS)/6_final.gds
+extra-drc: $(EXTRA_DRC_RESULTS)/6_final.gds
 	mkdir -p $(EXTRA_DRC_DIR)
-	cp $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.gds $(EXTRA_DRC_DIR)/
+	cp $(EXTRA_DRC_RESULTS)/6_final.def $(EXTRA_DRC_RESULTS)/6_final.gds $(EXTRA_DRC_DIR)/
 	/usr/bin/time -f 'extra drc: %e s' $(SIGNOFF) run signoff/extra_drc.toml --only drc --out build/signoff/extra_drc
 
 clean:

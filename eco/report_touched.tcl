@@ -40,5 +40,21 @@ foreach end [sta::find_timing_paths -through $nets -path_delay $side -group_path
     $slack $start [expr {$arrival - $start}] $capture $skew $from $to]
   incr count
 }
+
+# OUTPUTS
+# and the worst path to each port that PATHS_PORTS names, whatever its rank above
+if {[info exists ::env(PATHS_PORTS)]} {
+  foreach port $::env(PATHS_PORTS) {
+    set ends [sta::find_timing_paths -to [get_ports $port] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} { error "report_touched: no timed path to $port" }
+    set end [lindex $ends 0]
+    set slack [sta::time_sta_ui [$end slack]]
+    set arrival [sta::time_sta_ui [$end data_arrival_time]]
+    set start [sta::path_property [lindex [sta::path_end_property $end points] 0] arrival]
+    set from [sta::get_full_name [sta::path_end_property $end startpoint]]
+    puts $report [format "%-5s %-6s %-5s %8.3f %8.3f %8.3f %8s %8s  %s -> %s (output)" $::env(PATHS_MODE) $corner $check \
+      $slack $start [expr {$arrival - $start}] - - $from $port]
+  }
+}
 close $report
 if {$count == 0} { error "report_touched: no timed path through the [llength $nets] touched nets" }

@@ -7,7 +7,7 @@ include tools/checks.mk
 .PHONY: check-clock check-hold-buffers check-clock-drop scan-flush reset-xcheck mbist-netlist checks
 
 # INPUTS
-# release 1.0's layout, sign-off run, RTL and bench by default; another layout's are given on make's command line
+# release 1.0's layout, sign-off run, RTL and benches by default; another layout's are given on make's command line
 FINAL_RESULTS ?= $(ORFS_RESULTS)
 FINAL_LOGS ?= $(ORFS_LOGS)
 FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
@@ -18,6 +18,7 @@ SIGNOFF_OUT ?= build/signoff/holyoke_rgm
 # the bench's vector folder is the one that the bench file names
 MBIST_BENCH ?= tb/holyoke_rgm_tb.sv
 MBIST_VECTORS ?= build/vectors
+XCHECK_BENCH ?= tb/reset_xcheck_tb.sv
 CHECKS_SCRATCH ?= build/scratch/checks
 
 # TARGETS
@@ -66,9 +67,10 @@ scan-flush: | $(CHECKS_SCRATCH)
 	$(SCAN_FLUSH_RUN) $(FINAL_NETLIST) $(SCAN_CHAINS_FILE) $(CHECKS_SCRATCH)/scan_flush
 
 # RESET X CHECK
-# control outputs known after both resets, on the RTL of the file list and on the routed netlist
+# control outputs known after both resets, on the RTL of the file list and on the routed netlist, with the bench's
+# release checks where it has them
 reset-xcheck: | $(CHECKS_SCRATCH)
-	$(RESET_XCHECK_RUN) $(RTL_LIST) $(FINAL_NETLIST) $(CHECKS_SCRATCH)/reset_xcheck
+	$(RESET_XCHECK_RUN) $(RTL_LIST) $(FINAL_NETLIST) $(CHECKS_SCRATCH)/reset_xcheck $(XCHECK_BENCH)
 
 # MBIST ON THE NETLIST
 # the bench's mbist run on the routed netlist

@@ -130,31 +130,6 @@ names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot", "hmastlock"]
 reason = "AHB-Lite inputs that a slave of word transfers does not need: the byte address bits, SEQ against NONSEQ, burst, protection and lock"
 
 
-# Hand-off views of release 1.1: each committed view equals the one that make eco-handoff built from the ECO's layout
-[[rebuilt]]
-committed = "views/lef/holyoke_rgm.lef"
-built = "build/eco/handoff/lef/holyoke_rgm.lef"
-
-[[rebuilt]]
-committed = "views/lib/*.lib"
-built = "build/eco/handoff/lib/*.lib"
-
-[[rebuilt]]
-committed = "views/sdc/*.sdc"
-built = "build/eco/handoff/sdc/*.sdc"
-
-[[rebuilt]]
-committed = "views/ir/ir_summary.tsv"
-built = "build/eco/handoff/ir/ir_summary.tsv"
-
-[[rebuilt]]
-committed = "views/ir/*.png"
-built = "build/eco/handoff/ir/*.png"
-
-[[rebuilt]]
-committed = "views/manifest.tsv"
-built = "build/eco/handoff/manifest.tsv"
-
 # FAULTS OF THE OWN CHECKS ON RELEASE 1.1
 # Each damages a built file of the ECO in the copy; the own check, run on the ECO's inputs, prints the name of what
 # it misses. The own checks' other faults run in release 1.0's configuration on the same scripts.
