@@ -33,3 +33,20 @@ holyoke_rgm-eco,synth_cells,33375
 holyoke_rgm-eco,tag_latency_spread_cycles,0
 holyoke_rgm-eco,timed_endpoints,47477
 holyoke_rgm-eco,wire_length_um,2.82294e+06
+holyoke_rgm-eco2,bench_missed_prbs,0
+holyoke_rgm-eco2,bench_record_latency_cycles,3031
+holyoke_rgm-eco2,bench_tag_latency_cycles,16
+holyoke_rgm-eco2,cell_area_um2,754774
+holyoke_rgm-eco2,core_area_um2,4.71837e+06
+holyoke_rgm-eco2,die_area_um2,5.16657e+06
+holyoke_rgm-eco2,excepted_endpoints,4286
+holyoke_rgm-eco2,exceptions,39
+holyoke_rgm-eco2,hold_slack_ns,0.058797
+holyoke_rgm-eco2,max_delays_ns,8
+holyoke_rgm-eco2,period_ns,8.138
+holyoke_rgm-eco2,power_mw,35.0603
+holyoke_rgm-eco2,setup_slack_ns,0.634957
+holyoke_rgm-eco2,synth_cells,33401
+holyoke_rgm-eco2,tag_latency_spread_cycles,0
+holyoke_rgm-eco2,timed_endpoints,47485
+holyoke_rgm-eco2,wire_length_um,2.84767e+06
