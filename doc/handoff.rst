@@ -8,42 +8,49 @@ sign-off configuration holds each equal to the one built (``[[rebuilt]]``).
 The large views are rebuilt and named, with size and SHA-256, in the
 manifest.
 
-The committed views are release 1.1's. ``make eco-handoff`` builds them in
-the same way from the ECO's layout into ``build/eco/handoff/``, with release
-1.1's bench and vectors for the power virus, and release 1.1's sign-off
-configuration holds them equal. ``make handoff`` still builds release 1.0's
-into ``build/handoff/`` for its own configuration.
+The committed views are release 1.2's. ``make eco2-handoff`` builds them in
+the same way from release 1.2's layout into ``build/eco2/handoff/``, with
+release 1.2's bench and vectors for the power virus, and release 1.2's
+sign-off configuration holds them equal. ``make eco-handoff`` and ``make
+handoff`` still build release 1.1's and 1.0's into ``build/eco/handoff/`` and
+``build/handoff/``.
 
 Figures in this note come from the run ``make handoff`` on release 1.0's
 layout, whose ``6_final.def`` has SHA-256 ``1e5c6b817447...``, unless 1.1 is
-named. ``views/manifest.tsv`` names release 1.1's layout and the commit of its
-sources.
+named. ``views/manifest.tsv`` names release 1.2's layout, the make target that
+built the views, and the last commit that changed the layout's sources:
+``rtl/``, ``constraints/``, ``flow/``, the synthesis script and settings,
+``design.json``, and for an ECO's views ``eco/`` as well (for release 1.1 its
+own files there).
 
 Views
 -----
 
-=============== ================================ ============= ================================== =============================
-View            File under ``build/handoff/``    Committed     Generator                          Use
-=============== ================================ ============= ================================== =============================
-Layout          ``gds/holyoke_rgm.gds``          no            the flow's ``6_final.gds``, copied GDS as signed off, with fill
-Netlist         ``netlist/holyoke_rgm.v``        no            ``write_verilog``                  timing and simulation
-Netlist, supply ``netlist/holyoke_rgm.pg.v``     no            ``write_verilog -include_pwr_gnd`` LVS and power-aware checks
-Parasitics      ``spef/holyoke_rgm.CORNER.spef`` no            ``extract_parasitics``,            timing at each corner
-                                                               ``adjust_rc``
-Liberty         ``lib/holyoke_rgm.CORNER.lib``   ``views/lib`` ``write_timing_model``             func-mode timing at the chip
-Abstract        ``lef/holyoke_rgm.lef``          ``views/lef`` ``write_abstract_lef``, then       placement and routing
-                                                               ``handoff/abstract_lef.py``
-Constraints     ``sdc/holyoke_rgm.MODE.sdc``     ``views/sdc`` ``constraints/MODE.sdc``, copied   func, shift and mbist
-Activity        ``activity/virus.saif``          no            the simulator's SAIF option        power virus on the netlist
-                                                               (``tools/run_activity.sh``)
-Power           ``ir/power.rpt``                 no            ``report_power``                   power of the virus
-IR drop         ``ir/ir_summary.tsv``            ``views/ir``  ``analyze_power_grid``, then       worst drop a rail
-                                                               ``handoff/ir_report.py``
-Drop maps       ``ir/VDD_drop.png``,             ``views/ir``  ``handoff/ir_report.py``           picture of each rail's drop
+=============== ================================== ================= ================================== =============================
+View            File under ``build/handoff/``      Committed         Generator                          Use
+=============== ================================== ================= ================================== =============================
+Layout          ``gds/holyoke_rgm.gds``            no                the flow's ``6_final.gds``, copied GDS as signed off, with fill
+Netlist         ``netlist/holyoke_rgm.v``          no                ``write_verilog``                  timing and simulation
+Netlist, supply ``netlist/holyoke_rgm.pg.v``       no                ``write_verilog -include_pwr_gnd`` LVS and power-aware checks
+Parasitics      ``spef/holyoke_rgm.CORNER.spef``   no                ``extract_parasitics``,            timing at each corner
+                                                                     ``adjust_rc``
+Liberty, max    ``lib/holyoke_rgm.CORNER.lib``     ``views/lib``     ``write_timing_model``             func-mode timing at the chip,
+                                                                                                        max delays (setup)
+Liberty, min    ``lib/min/holyoke_rgm.CORNER.lib`` ``views/lib/min`` ``write_timing_model``, then       func-mode timing at the chip,
+                                                                     ``handoff/min_view.py``            min delays (hold)
+Abstract        ``lef/holyoke_rgm.lef``            ``views/lef``     ``write_abstract_lef``, then       placement and routing
+                                                                     ``handoff/abstract_lef.py``
+Constraints     ``sdc/holyoke_rgm.MODE.sdc``       ``views/sdc``     ``constraints/MODE.sdc``, copied   func, shift and mbist
+Activity        ``activity/virus.saif``            no                the simulator's SAIF option        power virus on the netlist
+                                                                     (``tools/run_activity.sh``)
+Power           ``ir/power.rpt``                   no                ``report_power``                   power of the virus
+IR drop         ``ir/ir_summary.tsv``              ``views/ir``      ``analyze_power_grid``, then       worst drop a rail
+                                                                     ``handoff/ir_report.py``
+Drop maps       ``ir/VDD_drop.png``,               ``views/ir``      ``handoff/ir_report.py``           picture of each rail's drop
                 ``ir/VSS_drop.png``
-Manifest        ``manifest.tsv``                 ``views``     ``handoff/manifest.py``            view, generator, run, commit,
-                                                                                                  size, SHA-256
-=============== ================================ ============= ================================== =============================
+Manifest        ``manifest.tsv``                   ``views``         ``handoff/manifest.py``            view, generator, run, commit,
+                                                                                                        size, SHA-256
+=============== ================================== ================= ================================== =============================
 
 Each committed view begins with a line or comment that names its generator;
 each PNG names it in its ``Software`` text chunk. No generated view holds a
@@ -118,6 +125,24 @@ propagated clocks.
 * Inputs have scalar setup and hold arcs; outputs have clock-to-output
   tables against load; ``clk_smp`` and ``hclk`` carry the tree's least and
   greatest insertion (``min_clock_tree_path``, ``max_clock_tree_path``).
+* A clock-to-output arc holds one table, which ``write_timing_model`` takes
+  from the latest path. In release 1.2 ``hreadyout`` and ``hresp`` also
+  have a shorter path, from their registers through one gate, beside the
+  first-edge ERROR logic (interface specification, section Clocks and
+  resets). At slow ``hresp`` rises 1.859 ns after the edge by the short path
+  and 3.078 ns by the long one. A view with the latest path alone read hold
+  at the chip 0.74 ns too late (timing-model check, ``output_min`` off at
+  both ports and all three corners). Each corner therefore has two views.
+  ``handoff/timing_model.tcl`` finds every output edge whose earliest path
+  is more than 10 ps shorter than its latest, disables the other inputs of
+  the gates on the earliest path, and writes a model of that path alone.
+  ``handoff/min_view.py`` copies the main view with those edges' delay and
+  transition tables taken from these models. The chip reads
+  ``lib/holyoke_rgm.CORNER.lib`` for max delays and
+  ``lib/min/holyoke_rgm.CORNER.lib`` for min delays (OpenSTA:
+  ``read_liberty -max`` and ``read_liberty -min``). In releases 1.0 and 1.1
+  no output has such a path, and the two views differ only in their first
+  line and library name.
 * The first line gives the mean clock arrival at the registers, from which
   the port budgets count (interface specification, section Clocks and
   resets). At slow: ``clk_smp`` 1.5089 ns, ``hclk`` 0.5703 ns.
@@ -202,7 +227,8 @@ derates:
 
 * the routed netlist: the DEF with that corner's SPEF;
 * a wrapper: a Verilog top (``handoff/wrapper.py``) that instantiates the
-  block's Liberty cell, with the abstract LEF, ports as in the netlist.
+  block's Liberty cell, with the abstract LEF, ports as in the netlist, and
+  the views for max and min delays read as such.
 
 ``handoff/interface_timing.tcl`` takes from each, per port and clock, what
 an arc holds: setup (data delay less clock latency plus setup time) and hold
@@ -236,6 +262,15 @@ The sign-off configuration's fault ``liberty_view_setup_arc`` turns the slow
 view's first setup arc into a hold arc. The check then prints ``TIMING MODEL
 FAIL`` with ``missing arc: setup at the input hready against hclk``; sign-off's
 faults check catches it.
+
+On release 1.2's views (``make eco2-check-timing-model``) the check prints
+``TIMING MODEL PASS: 1698 figures at 3 corners``, the worst again at
+``scan_out[0]`` (-7.6 ps, clock to output, early, at fast). With the views
+for max delays alone, before the views for min delays existed, it failed on
+six figures: ``output_min`` of ``hreadyout`` and ``hresp`` at every corner,
+the view up to 739.9 ps late (``hresp`` at slow). Release 1.2's fault
+``eco2_min_view_is_max_view`` copies the slow view for max delays over the
+one for min delays and expects that failure.
 
 Shift and mbist modes
 ---------------------

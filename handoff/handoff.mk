@@ -104,13 +104,15 @@ $(HO_WORK)/func.model.sdc: $(HO_WORK)/func.check.sdc
 
 $(HO_WORK)/lib.%.sha256: $(HO)/spef/holyoke_rgm.%.spef FORCE
 	$(call hash_of,$@,$(HO)/spef/holyoke_rgm.$*.spef $(HO_WORK)/func.model.sdc $(call ho_libs,$*) \
-	  handoff/timing_model.tcl,$*)
+	  handoff/timing_model.tcl handoff/min_view.py,$*)
 
-$(HO)/lib/holyoke_rgm.%.lib: $(HO_WORK)/lib.%.sha256 $(HO_WORK)/func.model.sdc
-	mkdir -p $(HO)/lib
+# a view for max delays and one for min delays, which differs where an output's paths differ in depth
+$(HO)/lib/holyoke_rgm.%.lib $(HO)/lib/min/holyoke_rgm.%.lib: $(HO_WORK)/lib.%.sha256 $(HO_WORK)/func.model.sdc
+	mkdir -p $(HO)/lib/min
 	$(call ho_openroad,handoff/timing_model.tcl,timing_model.$*,HANDOFF_LIBS="$(call ho_libs,$*)" \
 	  HANDOFF_SPEF=$(abspath $(HO)/spef/holyoke_rgm.$*.spef) HANDOFF_SDC=$(abspath $(HO_WORK)/func.model.sdc) \
-	  HANDOFF_CORNER=$* HANDOFF_LIB=$(abspath $@))
+	  HANDOFF_CORNER=$* HANDOFF_LIB=$(abspath $(HO)/lib/holyoke_rgm.$*.lib) \
+	  HANDOFF_MIN_LIB=$(abspath $(HO)/lib/min/holyoke_rgm.$*.lib))
 
 # ABSTRACT
 # pins on their edges and layers, Metal1 to Metal5 obstructed whole, TopMetal1 straps as drawn, supply pins on TopMetal2
@@ -161,6 +163,7 @@ $(HO)/ir/ir_summary.tsv $(HO)/ir/VDD_drop.png $(HO)/ir/VSS_drop.png &: $(HO_IR_O
 
 # MANIFEST
 HO_SMALL = $(HO)/lef/holyoke_rgm.lef $(foreach c,$(HO_CORNERS),$(HO)/lib/holyoke_rgm.$(c).lib) \
+           $(foreach c,$(HO_CORNERS),$(HO)/lib/min/holyoke_rgm.$(c).lib) \
            $(foreach m,func shift mbist,$(HO)/sdc/holyoke_rgm.$(m).sdc) \
            $(HO)/ir/ir_summary.tsv $(HO)/ir/VDD_drop.png $(HO)/ir/VSS_drop.png
 HO_LARGE = $(HO)/gds/holyoke_rgm.gds $(HO)/netlist/holyoke_rgm.v $(HO)/netlist/holyoke_rgm.pg.v \
@@ -173,8 +176,10 @@ HO_MANIFEST_VIEWS = \
     "write_verilog -include_pwr_gnd (handoff/netlists.tcl)" \
   $(foreach c,$(HO_CORNERS),--view spef_$(c) $(HO)/spef/holyoke_rgm.$(c).spef "parasitics at $(c)" \
     "extract_parasitics, adjust_rc x$(cap_scale_$(c)) (handoff/extract.tcl)") \
-  $(foreach c,$(HO_CORNERS),--view lib_$(c) $(HO)/lib/holyoke_rgm.$(c).lib "timing, mode func, $(c)" \
+  $(foreach c,$(HO_CORNERS),--view lib_$(c) $(HO)/lib/holyoke_rgm.$(c).lib "timing, mode func, $(c), max delays" \
     "write_timing_model (handoff/timing_model.tcl)") \
+  $(foreach c,$(HO_CORNERS),--view lib_min_$(c) $(HO)/lib/min/holyoke_rgm.$(c).lib \
+    "timing, mode func, $(c), min delays" "write_timing_model (handoff/timing_model.tcl, handoff/min_view.py)") \
   --view lef $(HO)/lef/holyoke_rgm.lef "abstract for placement and routing" \
     "write_abstract_lef (handoff/abstract.tcl, handoff/abstract_lef.py)" \
   $(foreach m,func shift mbist,--view sdc_$(m) $(HO)/sdc/holyoke_rgm.$(m).sdc "constraints, mode $(m)" \
@@ -198,9 +203,10 @@ handoff: $(HO)/manifest.tsv
 # COMMITTED VIEWS
 # the small views as built, for commit; sign-off's rebuilt check holds them equal to build/handoff
 views: handoff
-	mkdir -p views/lef views/lib views/sdc views/ir
+	mkdir -p views/lef views/lib/min views/sdc views/ir
 	cp $(HO)/lef/holyoke_rgm.lef views/lef/
 	cp $(foreach c,$(HO_CORNERS),$(HO)/lib/holyoke_rgm.$(c).lib) views/lib/
+	cp $(foreach c,$(HO_CORNERS),$(HO)/lib/min/holyoke_rgm.$(c).lib) views/lib/min/
 	cp $(foreach m,func shift mbist,$(HO)/sdc/holyoke_rgm.$(m).sdc) views/sdc/
 	cp $(HO)/ir/ir_summary.tsv $(HO)/ir/VDD_drop.png $(HO)/ir/VSS_drop.png views/ir/
 	cp $(HO)/manifest.tsv views/
@@ -213,7 +219,8 @@ HO_CHECK = $(HO)/check
 check-timing-model:
 	@mkdir -p $(HO_CHECK)
 	@for file in $(HO_DEF) $(HO)/lef/holyoke_rgm.lef $(HO_WORK)/func.check.sdc \
-	  $(foreach c,$(HO_CORNERS),$(HO)/lib/holyoke_rgm.$(c).lib $(HO)/spef/holyoke_rgm.$(c).spef); do \
+	  $(foreach c,$(HO_CORNERS),$(HO)/lib/holyoke_rgm.$(c).lib $(HO)/lib/min/holyoke_rgm.$(c).lib \
+	    $(HO)/spef/holyoke_rgm.$(c).spef); do \
 	  test -f $$file || { echo "TIMING MODEL FAIL: cannot run: no $$file (make handoff)"; exit 1; }; done
 	@$(foreach c,$(HO_CORNERS),\
 	  $(call ho_session,handoff/interface_timing.tcl,check.netlist.$(c),HANDOFF_SIDE=netlist \
@@ -224,7 +231,8 @@ check-timing-model:
 	    || { echo "TIMING MODEL FAIL: cannot write the wrapper"; exit 1; }; \
 	  $(call ho_session,handoff/interface_timing.tcl,check.model.$(c),HANDOFF_SIDE=model \
 	    HANDOFF_TECH_LEF=$(HO_TECH_LEF) HANDOFF_ABSTRACT=$(abspath $(HO)/lef/holyoke_rgm.lef) \
-	    HANDOFF_LIB=$(abspath $(HO)/lib/holyoke_rgm.$(c).lib) HANDOFF_WRAPPER=$(abspath $(HO_CHECK)/wrapper.v) \
+	    HANDOFF_LIB=$(abspath $(HO)/lib/holyoke_rgm.$(c).lib) HANDOFF_MIN_LIB=$(abspath $(HO)/lib/min/holyoke_rgm.$(c).lib) \
+	    HANDOFF_WRAPPER=$(abspath $(HO_CHECK)/wrapper.v) \
 	    HANDOFF_SDC=$(abspath $(HO_WORK)/func.check.sdc) HANDOFF_FIGURES=$(abspath $(HO_CHECK)/model.$(c).tsv)) \
 	    || { tail -5 $(HO_LOGS)/check.model.$(c).log; echo "TIMING MODEL FAIL: cannot run the view at $(c)"; exit 1; };)
 	@python3 handoff/check_timing_model.py --report $(HO_CHECK)/comparison.tsv \

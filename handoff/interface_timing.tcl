@@ -1,7 +1,8 @@
 # INPUTS
 # HANDOFF_SIDE: netlist or model; HANDOFF_SDC: func mode without set_driving_cell; HANDOFF_FIGURES: output table
 # netlist: HANDOFF_LIBS, HANDOFF_SPEF, HANDOFF_PORTS (output port list)
-# model: HANDOFF_TECH_LEF, HANDOFF_ABSTRACT, HANDOFF_LIB, HANDOFF_WRAPPER
+# model: HANDOFF_TECH_LEF, HANDOFF_ABSTRACT, HANDOFF_LIB and HANDOFF_MIN_LIB (views for max and min delays),
+# HANDOFF_WRAPPER
 
 source [file join [file dirname [info script]] layout.tcl]
 need_env HANDOFF_SIDE HANDOFF_SDC HANDOFF_FIGURES
@@ -17,11 +18,13 @@ switch $::env(HANDOFF_SIDE) {
     read_spef $::env(HANDOFF_SPEF)
   }
   model {
-    need_env HANDOFF_TECH_LEF HANDOFF_ABSTRACT HANDOFF_LIB HANDOFF_WRAPPER
-    need_files $::env(HANDOFF_TECH_LEF) $::env(HANDOFF_ABSTRACT) $::env(HANDOFF_LIB) $::env(HANDOFF_WRAPPER)
+    need_env HANDOFF_TECH_LEF HANDOFF_ABSTRACT HANDOFF_LIB HANDOFF_MIN_LIB HANDOFF_WRAPPER
+    need_files $::env(HANDOFF_TECH_LEF) $::env(HANDOFF_ABSTRACT) $::env(HANDOFF_LIB) $::env(HANDOFF_MIN_LIB) \
+      $::env(HANDOFF_WRAPPER)
     read_lef $::env(HANDOFF_TECH_LEF)
     read_lef $::env(HANDOFF_ABSTRACT)
-    read_liberty $::env(HANDOFF_LIB)
+    read_liberty -max $::env(HANDOFF_LIB)
+    read_liberty -min $::env(HANDOFF_MIN_LIB)
     read_verilog $::env(HANDOFF_WRAPPER)
     link_design holyoke_rgm_wrapper
     set block [get_cells u_block]

@@ -157,6 +157,10 @@ committed = "views/lib/*.lib"
 built = "build/eco2/handoff/lib/*.lib"
 
 [[rebuilt]]
+committed = "views/lib/min/*.lib"
+built = "build/eco2/handoff/lib/min/*.lib"
+
+[[rebuilt]]
 committed = "views/sdc/*.sdc"
 built = "build/eco2/handoff/sdc/*.sdc"
 
@@ -193,3 +197,12 @@ build = "sed -i \"/count <= '0;/d\" build/eco2/src/rtl/rgm_reset_sync.sv"
 command = "make reset-xcheck RTL_LIST=build/eco2/src/files.f FINAL_RESULTS=build/flow/results/ihp-sg13g2/holyoke_rgm/eco2 XCHECK_BENCH=build/eco2/src/tb/reset_xcheck_tb.sv CHECKS_SCRATCH=build/scratch/eco2_checks"
 says = "rtl: RELEASE hclk crossing end: FAIL"
 needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/eco2/6_final.v", "build/eco2/src/files.f"]
+
+# timing-model check: the slow view for max delays copied over the one for min delays, which hides the earlier
+# paths of hreadyout and hresp
+[[fault]]
+name = "eco2_min_view_is_max_view"
+build = "cp build/eco2/handoff/lib/holyoke_rgm.slow_1p08V_125C.lib build/eco2/handoff/lib/min/holyoke_rgm.slow_1p08V_125C.lib"
+command = "make eco2-check-timing-model"
+says = "clock to output, early hresp against hclk"
+needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/eco2/6_final.def", "build/eco2/handoff/lib/min/holyoke_rgm.slow_1p08V_125C.lib", "build/eco2/handoff/spef/holyoke_rgm.slow_1p08V_125C.spef", "build/eco2/handoff/spef/holyoke_rgm.typ_1p20V_25C.spef", "build/eco2/handoff/spef/holyoke_rgm.fast_1p32V_m40C.spef"]
