@@ -3,7 +3,7 @@
 # copy under build/eco2/src; the ECO script adds the change to release 1.1's routed database as the flow variant eco2.
 
 .PHONY: eco2-src eco2-model-test eco2-vectors eco2-synth eco2-plan eco2-layout eco2-paths eco2-handoff eco2-views \
-        eco2-checks eco2-check-timing-model eco2-function eco2-signoff eco2-routed-image
+        eco2-checks eco2-check-timing-model eco2-mutant-proof eco2-function eco2-signoff eco2-routed-image
 
 ECO2_DIR = build/eco2
 ECO2_SRC = $(ECO2_DIR)/src
@@ -152,6 +152,19 @@ eco2-checks: $(ECO2_VECTOR_DIR)/done
 	  RTL_LIST=$(ECO2_SRC)/files.f MBIST_BENCH=$(ECO2_SRC)/tb/holyoke_rgm_tb.sv MBIST_VECTORS=$(ECO2_VECTOR_DIR) \
 	  XCHECK_BENCH=$(ECO2_SRC)/tb/reset_xcheck_tb.sv CHECKS_SCRATCH=build/scratch/eco2_checks
 
+# MUTANT 11 PROOF
+# Sign-off's mutant proof stops short of the crossing end's release count. This one holds the patched acknowledge
+# synchroniser against a copy whose second stage is never reset: they differ only before the bus side's first hclk
+# edge out of reset, when the bus state is idle and read_ack_synced is not read (it is read in READ_WAIT alone).
+ECO2_PROOF_DIR = $(ECO2_DIR)/proof
+
+eco2-mutant-proof: $(ECO2_SRC)/files.f
+	rm -rf $(ECO2_PROOF_DIR)
+	sby -f -d $(ECO2_PROOF_DIR) eco/read_ack_reset.sby > $(ECO2_DIR)/proof.log 2>&1 || true; \
+	if grep -q 'DONE (PASS, rc=0)' $(ECO2_DIR)/proof.log; then \
+	  echo "MUTANT PROOF PASS: u_ahb.u_read_ack_sync.q never reset differs only before the bus side's first edge"; \
+	else tail -5 $(ECO2_DIR)/proof.log; echo "MUTANT PROOF FAIL: see $(ECO2_DIR)/proof.log"; exit 1; fi
+
 # BENCH, COVERAGE AND MUTANTS
 eco2-function: $(ECO2_VECTOR_DIR)/done
 	$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco2_function
@@ -159,7 +172,7 @@ eco2-function: $(ECO2_VECTOR_DIR)/done
 # SIGN-OFF OF RELEASE 1.2
 eco2-signoff: $(ECO2_VECTOR_DIR)/done $(ECO2_RESULTS)/6_final.gds eco2-paths eco2-handoff
 	$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) --release; verdict=$$?; \
-	$(MAKE) --no-print-directory -k eco2-checks eco2-check-timing-model && exit $$verdict
+	$(MAKE) --no-print-directory -k eco2-checks eco2-check-timing-model eco2-mutant-proof && exit $$verdict
 
 # ROUTED LAYOUT PICTURE OF RELEASE 1.2
 eco2-routed-image: $(ECO2_RESULTS)/6_final.gds flow/layout_image.tcl

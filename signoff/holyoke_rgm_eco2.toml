@@ -206,3 +206,12 @@ build = "cp build/eco2/handoff/lib/holyoke_rgm.slow_1p08V_125C.lib build/eco2/ha
 command = "make eco2-check-timing-model"
 says = "clock to output, early hresp against hclk"
 needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/eco2/6_final.def", "build/eco2/handoff/lib/min/holyoke_rgm.slow_1p08V_125C.lib", "build/eco2/handoff/spef/holyoke_rgm.slow_1p08V_125C.spef", "build/eco2/handoff/spef/holyoke_rgm.typ_1p20V_25C.spef", "build/eco2/handoff/spef/holyoke_rgm.fast_1p32V_m40C.spef"]
+
+# mutant 11 proof: the first stage of every two-flop synchroniser without its reset in the built copy of the patched
+# RTL; the unreset copy of the acknowledge synchroniser then differs after the bus side's first edge
+[[fault]]
+name = "eco2_sync_first_stage_reset_dropped"
+build = "sed -i \"/meta <= 1'b0;/d\" build/eco2/src/rtl/rgm_sync.sv"
+command = "make eco2-mutant-proof"
+says = "MUTANT PROOF FAIL"
+needs = ["build/eco2/src/files.f"]
