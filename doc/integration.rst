@@ -63,10 +63,26 @@ Clocks and resets
   specification, section Clocks and resets). Release 1.0 needed each reset low
   for at least 8 ``hclk`` cycles (160 ns) and left a shorter pulse
   unspecified.
-* While the hclk domain is in reset, up to edge r+9, the AHB slave answers
-  OKAY with no effect, as AHB-Lite asks of a slave in reset. The chip's master
-  starts no transfer to the block before edge r+10 after ``hresetn`` rises
-  (in 1.0: r+2). This is an open item of release 1.1 (review row DR-24).
+* From release 1.2 no AHB transfer after ``hresetn`` gets OKAY without its
+  effect. The bus side leaves reset after edge r+1: a transfer sampled at r+1
+  gets ERROR, and configuration, ID and unmapped accesses are served from
+  r+2 with no wait state. A status, grid or record read or a COMMIT with bit
+  0 set sampled at r+2 to r+9 is held with ``hreadyout`` low and sent at edge
+  r+10, at most 8 extra wait states (interface specification, section Clocks
+  and resets, for every figure). In release 1.1 the slave answered OKAY with
+  no effect up to edge r+9.
+* The block relies on AHB-Lite's reset rules. Every master that can address
+  the block is reset by the same ``hresetn`` pulse, stretched for any master
+  whose own minimum pulse is longer than the block's. ``hresetn`` rises
+  synchronously to ``hclk``, and the chip times that rise at the block's pin
+  (recovery and removal of ``u_bus_reset_sync.meta`` and ``held``, with its
+  clock skew to the masters), so that the block and the masters take the
+  same first edge r. A master that leaves reset one edge before the block
+  can lose its first transfer with OKAY.
+* While the sample domain is in reset, as the hclk side sees it, a crossing
+  access gets ERROR and a COMMIT with bit 0 set is refused with ERROR; the
+  staged configuration keeps its values and its SLOT_SET load bit. Every
+  COMMIT write now takes at least one wait state.
 * The chip bounds its own path to ``rst_n`` and ``hresetn``. Inside the block
   the fall of each pin reaches the other domain's synchroniser in at most
   3.092 ns at slow (1.0: 1.361 ns by the raw pin).
@@ -137,11 +153,13 @@ Test
 ----
 
 Eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``): chain 7 on
-``hclk``, chains 0 to 6 on ``clk_smp``. Release 1.1 has 827 to 829 flops in
+``hclk``, chains 0 to 6 on ``clk_smp``. Release 1.2 has 827 to 829 flops in
 each ``clk_smp`` chain (829 in chains 1 to 3, which took the six new
-flip-flops of the sample domain's release counter) and 280 on ``hclk``;
-``build/flow/results/ihp-sg13g2/holyoke_rgm/eco/scan_chains.txt`` lists them
-in order. ``scan_en`` has its own buffer tree. ``test_mode``
+flip-flops of the sample domain's release counter in release 1.1) and 281 on
+``hclk``, where ``u_ahb.early_transfer`` follows ``u_ahb.request_address[8]``;
+``build/flow/results/ihp-sg13g2/holyoke_rgm/eco2/scan_chains.txt`` lists them
+in order. ``u_ahb.early_transfer`` has no reset, so it shifts like any
+other flop and needs no test-mode control. ``scan_en`` has its own buffer tree. ``test_mode``
 bypasses the reset synchronisers and opens every clock gate.
 
 MBIST runs March C- on all 13 macros in parallel at ``clk_smp`` through the
@@ -153,7 +171,16 @@ port B. With ``mbist_en`` high, which is static in the mode, a rising edge of
 Modes
 -----
 
-The Liberty views are of the func mode. For the shift and mbist modes the
+The Liberty views are of the func mode, two for each corner: the chip reads
+``views/lib/holyoke_rgm.CORNER.lib`` for max delays and
+``views/lib/min/holyoke_rgm.CORNER.lib`` for min delays (OpenSTA:
+``read_liberty -max`` and ``read_liberty -min``). In release 1.2 they differ at
+``hreadyout`` and ``hresp``, which the clock reaches over a short path from
+their registers and a longer one through the first-edge ERROR logic: at slow
+``hresp`` changes 1.859 ns to 3.078 ns after the ``hclk`` edge at the block's
+port. A single view would give the chip's hold check the later figure.
+
+For the shift and mbist modes the
 chip applies the block's own SDC of that mode (``views/sdc``) around the
 block, or constrains the test pins at the chip with the budgets above: in
 shift, ``scan_in`` and ``scan_out`` at 12 ns of the 40 ns shift clock on

@@ -12,7 +12,12 @@ One module per file in ``rtl/``, named as the module. ``rtl/`` holds release
 1.0, whose database ``make`` rebuilds. Release 1.1 is ``rtl/`` with the patch
 ``eco/reset_release.patch`` applied in a copy (``make eco-src``); it changes
 ``rgm_reset_sync``, its two instances in ``holyoke_rgm`` and the reset
-synchronisers of ``rgm_ahb``. This note describes release 1.1.
+synchronisers of ``rgm_ahb``. Release 1.2 applies ``eco/bus_release.patch``
+after it (``make eco2-src``): ``rgm_reset_sync`` also gives the two-flop
+release and a flag for the cycle after it, and ``rgm_ahb`` takes the bus
+side's and the crossing end's resets apart, holds crossing accesses while
+the crossing end is in reset, decides a COMMIT in a wait state and answers a
+transfer at the first edge with ERROR. This note describes release 1.2.
 
 ===================== =====================================================
 Module                Contents
@@ -170,11 +175,13 @@ All in ``rgm_ahb`` and the top, through ``rgm_sync`` and ``rgm_reset_sync``:
 * Reads (status, grid, record): request toggle with the address held; the
   sample side reads and holds the data, then toggles the acknowledge; hclk
   takes the held data.
-* Reset: each domain's reset, after its release count, synchronised into the
-  other domain with a two-flop synchroniser that neither domain resets, and
-  used there only as a synchronous clear of the crossing logic. The count
-  makes every domain reset at least 21 clk_smp or 9 hclk cycles long, so the
-  other domain sees a pulse of any length on the pin.
+* Reset: each domain's counted reset synchronised into the other domain with
+  a two-flop synchroniser that neither domain resets, and used there only as
+  a synchronous clear of the crossing logic. The count makes every counted
+  reset at least 21 clk_smp or 9 hclk cycles long, so the other domain sees a
+  pulse of any length on the pin. In hclk only the crossing end (request
+  toggles, commit flags, acknowledge synchronisers) takes the counted reset;
+  the bus side takes the two-flop release.
 
 Each crossing is bounded in the constraints by ``set_max_delay 8.0
 -ignore_clock_latency`` with ``set_false_path -hold``.
@@ -237,7 +244,10 @@ rgm_numerology  in: fe_slot_start, fe_slot_end, fe_marker_err, gw_counts_valid,
                 out: geom_mu, geom_nprb[8:0], slot_ns[5:0], next_ns[5:0],
                 nsb_mu, nsb_switch, num_state[1:0], num_occ[9:0],
                 num_match[9:0]
-rgm_ahb         hclk side: hclk, h_rst_n, AHB ports. Sample side: clk, rst_n,
+rgm_ahb         hclk side: hclk, h_rst_n (bus side, two-flop release),
+                h_link_rst_n (crossing end, counted), h_first_cycle, AHB ports
+                (hready_out and hresp_out to the top's hreadyout and hresp).
+                Sample side: clk, rst_n,
                 fe_slot_start, status inputs
                 (slot_ns, geom_mu, num_state, nsb_mu, gw_floor, counters'
                 pulses fe_marker_err, lab_ovf, cl_dropped, lab_find_err,
