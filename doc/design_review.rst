@@ -17,7 +17,7 @@ First round
 ===== ===================================================== ======== ==================================================== ========================================== ========
 Id    Failing case                                          Severity Fix                                                  Test or run                                State
 ===== ===================================================== ======== ==================================================== ========================================== ========
-DR-01 At N_CAND 4, 16 correlation squares on two squarers   high     ceil(4 N_CAND / 3) squarers in parallel; energy and   every tag at one latency, bench runs       closed
+DR-01 At N_CAND 4, 16 correlation squares on two squarers   high     ceil(4 N_CAND / 3) squarers in parallel; energy and  every tag at one latency, bench runs       closed
       take 8 issue cycles, so the tag latency reaches 22             correlation in two branches; TAG_LAT 16              +test=full and +test=virus; builds at
       to 28 cycles against 20                                                                                             N_CAND 2 and 6
 DR-02 A carrier loaded on symbols 2 to 13 drives the floor  high     floor updated from unoccupied PRBs only, held when    +test=noise, full-load slot                closed
@@ -164,9 +164,10 @@ DR-33 A transfer in its data phase when a 0.17 ns hresetn   medium   specificati
       pulse comes ends OKAY without effect at a master that          pulse and takes nothing from the reset outputs; the  held reads and write data phases
       the pulse does not reset                                       chip stretches the pulse for masters with a longer
                                                                      minimum
-DR-34 With both resets overlapping, a crossing access at    medium   specification: the sample reset's ERROR comes first, none yet: the bench has no crossing access open
-      r+2 to r+9 is given both ERROR (sample domain in               at the first edge at which the access waits and the  at r+2 to r+9 with the sample domain in
-      reset) and held then served (crossing end in reset)            hclk side takes the sample domain as in reset        reset
+DR-34 With both resets overlapping, a crossing access at    medium   specification: the sample reset's ERROR comes first, +test=bus_release, both resets: status,    closed
+      r+2 to r+9 is given both ERROR (sample domain in               at the first edge at which the access waits and the  grid, record read and COMMIT at each edge
+      reset) and held then served (crossing end in reset)            hclk side takes the sample domain as in reset        r+2 to r+9, sample domain back after r+10
+                                                                                                                          or from r+7
 DR-35 A crossing read that a sample reset ends with ERROR   medium   specification: bounds of reads ended by ERROR (10,   +test=bus_release, wait states of every    closed
       waits up to 9, 11 and 16 cycles (status, grid,                 12 and 17) beside those of reads served              transfer against the table
       record), over the table's 7, 9 and 14
