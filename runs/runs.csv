@@ -13,3 +13,8 @@ extra-drc,0bc7546,2,routed,33301,2655.84 x 1776.60,53.00,,,,,0,751853,the kit's 
 eco-1,e0139f2,2,routed,33375,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,752789,reset release ECO on route-5: 31 cells added; 0 moved or removed; 64 nets rerouted
 signoff-eco-1,222c42e,2,routed,33375,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,752789,whole sign-off of the ECO configuration with --record: SIGNOFF PASS; 31 checks pass
 release-1.1,e0139f2,2,routed,33375,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,752789,make signoff from a fresh clone: both configurations SIGNOFF PASS under --release (31 and 33 checks); every own check passes; 3495 s
+eco-2,d1e9126,2,routed,33401,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,754774,bus-side release ECO on eco-1: 281 cells added; 53 removed (excepted); 0 moved or resized; 514 nets rerouted
+signoff-eco-2,d1e9126,2,routed,33401,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,754774,whole sign-off of release 1.2's configuration with --record: SIGNOFF OPEN; 31 checks pass; mutants 25 of 30 under the pending tool row
+eco2-function,d1e9126,2,rtl,,,,,,,,,,bench coverage and mutants on release 1.2's patch: 16 bench items; 98.02% lines and 97.53% branches; mutants 25 of 30 (open) and 18 of 20
+views-min-1.2,89ef550,2,routed,33401,2655.84 x 1776.60,53.00,,,,,,754774,views for min delays: timing-model check 0 of 1698 figures off (6 with one view a corner)
+eco2-function-2,86255ea,2,rtl,,,,,,,,,,bench coverage and mutants with the both-resets cases: 16 bench items; 98.02% lines and 97.53% branches; mutants 25 of 30 (open) and 18 of 20
