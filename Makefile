@@ -159,7 +159,7 @@ ci: model-test function check-floorplan early equivalence eco-model-test eco-fun
 # verdict; the target fails if any part fails.
 .PHONY: signoff signoff-1.0
 signoff-1.0: vectors final paths handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release; verdict=$$?; \
+	verdict=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --release || verdict=$$?; \
 	$(MAKE) --no-print-directory -k checks check-timing-model && exit $$verdict
 
 signoff:

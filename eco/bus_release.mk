@@ -159,8 +159,8 @@ eco2-checks: $(ECO2_VECTOR_DIR)/done
 ECO2_PROOF_DIR = $(ECO2_DIR)/proof
 
 eco2-mutant-proof: $(ECO2_SRC)/files.f
-	rm -rf $(ECO2_PROOF_DIR)
-	sby -f -d $(ECO2_PROOF_DIR) eco/read_ack_reset.sby > $(ECO2_DIR)/proof.log 2>&1 || true; \
+	@rm -rf $(ECO2_PROOF_DIR)
+	@sby -f -d $(ECO2_PROOF_DIR) eco/read_ack_reset.sby > $(ECO2_DIR)/proof.log 2>&1 || true; \
 	if grep -q 'DONE (PASS, rc=0)' $(ECO2_DIR)/proof.log; then \
 	  echo "MUTANT PROOF PASS: u_ahb.u_read_ack_sync.q never reset differs only before the bus side's first edge"; \
 	else tail -5 $(ECO2_DIR)/proof.log; echo "MUTANT PROOF FAIL: see $(ECO2_DIR)/proof.log"; exit 1; fi
@@ -171,7 +171,7 @@ eco2-function: $(ECO2_VECTOR_DIR)/done
 
 # SIGN-OFF OF RELEASE 1.2
 eco2-signoff: $(ECO2_VECTOR_DIR)/done $(ECO2_RESULTS)/6_final.gds eco2-paths eco2-handoff
-	$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) --release; verdict=$$?; \
+	verdict=0; $(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) --release || verdict=$$?; \
 	$(MAKE) --no-print-directory -k eco2-checks eco2-check-timing-model eco2-mutant-proof && exit $$verdict
 
 # ROUTED LAYOUT PICTURE OF RELEASE 1.2

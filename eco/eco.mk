@@ -157,7 +157,7 @@ eco-function: $(ECO_VECTOR_DIR)/done
 
 # SIGN-OFF OF RELEASE 1.1
 eco-signoff: $(ECO_VECTOR_DIR)/done $(ECO_RESULTS)/6_final.gds eco-paths eco-handoff
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --release; verdict=$$?; \
+	verdict=0; $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --release || verdict=$$?; \
 	$(MAKE) --no-print-directory -k eco-checks eco-check-timing-model && exit $$verdict
 
 # ROUTED LAYOUT PICTURE OF RELEASE 1.1
