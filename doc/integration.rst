@@ -84,8 +84,9 @@ Clocks and resets
   staged configuration keeps its values and its SLOT_SET load bit. Every
   COMMIT write now takes at least one wait state.
 * The chip bounds its own path to ``rst_n`` and ``hresetn``. Inside the block
-  the fall of each pin reaches the other domain's synchroniser in at most
-  3.092 ns at slow (1.0: 1.361 ns by the raw pin).
+  the fall of ``rst_n`` reaches the hclk domain's synchroniser in 3.092 ns
+  at slow, and the fall of ``hresetn`` the sample domain's in 3.679 ns
+  (release 1.1: 2.387 ns; 1.0: 1.361 ns by the raw pin).
 * ``test_mode`` and ``mbist_en`` are static in each mode. ``mbist_start`` is
   synchronised inside; a tester raises it no earlier than 22 ``clk_smp``
   cycles after ``rst_n`` rises (edge r+22).
