@@ -37,3 +37,36 @@ Every part ends ``Number of DRC errors for maximum rule set: 0``. The
 latch-up rules LU.c and LU.c1 took four hours on one core; the other parts
 ran beside them. The kit's density rules were not run (``[decks] density``
 is not set): the layout has filler cells and no metal fill.
+
+Release 1.2
+-----------
+
+The same rules ran on their own (``--only drc``) on release 1.2's layout, the ECO of run ``eco-2``
+(``6_final.def`` 30aa359aba6e, the DEF that the release run rebuilt), with
+``make extra-drc
+EXTRA_DRC_RESULTS=build/flow/results/ihp-sg13g2/holyoke_rgm/eco2`` at commit
+63a2cd0 (``signoff/extra_drc.toml`` and the target are unchanged since). The
+run took 12,627 s (3 h 30 min), with the release runs and two CI runs on the
+same machine beside it, and passed with no marker in 862 rules:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 12624 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   extra drc: 12627.32 s
+
+====== ==================================== ========= =================
+Part   Rules                                Markers   Time
+====== ==================================== ========= =================
+extra0 194 rules (NW.a onwards)             0         5,679 s
+extra1 LU.a                                 0         725 s
+extra2 LU.d                                 0         553 s
+extra3 LU.d1                                0         562 s
+extra4 LU.c, LU.c1                          0         12,283 s
+extra5 93 rules (M1.c onwards)              0         298 s
+====== ==================================== ========= =================
+
+The part times are from the logs' dates. The front-end, back-end and well
+rules ran first in the same run with 0 markers, and the GDS held every shape
+and cell of the database. Density was not checked, as on release 1.0.

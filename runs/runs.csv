@@ -20,3 +20,4 @@ views-min-1.2,89ef550,2,routed,33401,2655.84 x 1776.60,53.00,,,,,,754774,views f
 eco2-function-2,86255ea,2,rtl,,,,,,,,,,bench coverage and mutants with the both-resets cases: 16 bench items; 98.02% lines and 97.53% branches; mutants 25 of 30 (open) and 18 of 20
 release-1.2a,63a2cd0,2,routed,33401,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,754774,make signoff from a fresh clone: 1.0 and 1.1 SIGNOFF PASS; 1.2 SIGNOFF FAIL on mutants and on the fault of its own mutant proof (echoed recipe); 1.2's own checks skipped by the shell's -e; 5500 s
 release-1.2,3f4cce6,2,routed,33401,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,754774,make signoff from a fresh clone: 1.0 and 1.1 SIGNOFF PASS (31 and 32 checks); 1.2 SIGNOFF FAIL on mutants alone (25 of 30 under the pending tool row; 32 checks pass); every own check passes; 6013 s
+extra-drc-1.2,63a2cd0,2,routed,33401,2655.84 x 1776.60,53.00,,,,,0,754774,the kit's extra DRC rules alone on release 1.2's layout (DEF 30aa359aba6e): 0 markers in 862 rules; 12627 s
