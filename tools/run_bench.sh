@@ -2,9 +2,10 @@
 set -u
 
 usage() {
-  echo "usage: tools/run_bench.sh [-s verilator|poppy] [-n NETLIST] [-b BENCH -v VECTOR_DIR] [-c N_CAND] [TEST ...]" >&2
+  echo "usage: tools/run_bench.sh [-s verilator|poppy] [-n NETLIST | -f FILE_LIST] [-b BENCH -v VECTOR_DIR] [-c N_CAND] [TEST ...]" >&2
   echo "  -s  simulator, verilator by default" >&2
   echo "  -n  gate-level netlist in place of the RTL of rtl/files.f" >&2
+  echo "  -f  another RTL file list in place of rtl/files.f, such as a patched copy's" >&2
   echo "  -b  bench file, tb/holyoke_rgm_tb.sv by default" >&2
   echo "  -v  the folder of TEST/ vectors that the bench reads, build/vectors by default" >&2
   echo "  -c  RTL built at another candidate count, with vectors of that count (verilator)" >&2
@@ -18,13 +19,15 @@ root=$(pwd)
 # ARGUMENTS
 simulator=verilator
 netlist=""
+file_list=rtl/files.f
 bench=tb/holyoke_rgm_tb.sv
 vectors=build/vectors
 candidates=""
-while getopts "s:n:b:v:c:h" option; do
+while getopts "s:n:f:b:v:c:h" option; do
   case $option in
     s) simulator=$OPTARG ;;
     n) netlist=$OPTARG ;;
+    f) file_list=$OPTARG ;;
     b) bench=$OPTARG ;;
     v) vectors=${OPTARG%/} ;;
     c) candidates=$OPTARG ;;
@@ -32,6 +35,9 @@ while getopts "s:n:b:v:c:h" option; do
   esac
 done
 shift $((OPTIND - 1))
+if [ -n "$netlist" ] && [ "$file_list" != rtl/files.f ]; then
+  usage
+fi
 case $simulator in
   verilator|poppy) ;;
   *) usage ;;
@@ -61,12 +67,16 @@ if [ -n "$netlist" ]; then
   design="$netlist"
   level=netlist
 else
-  if [ ! -f rtl/files.f ]; then
-    echo "run_bench: rtl/files.f is missing" >&2
+  if [ ! -f "$file_list" ]; then
+    echo "run_bench: $file_list is missing" >&2
     exit 2
   fi
-  design="-f rtl/files.f"
+  design="-f $file_list"
   level=rtl
+  # a patched copy builds in a folder of its own
+  if [ "$file_list" != rtl/files.f ]; then
+    level=rtl-$(printf '%s' "$file_list" | cksum | cut -d ' ' -f 1)
+  fi
 fi
 
 # OTHER CANDIDATE COUNT
@@ -74,7 +84,8 @@ fi
 # and the runs start from a folder whose build/vectors holds that count's vectors.
 run_root=$root
 if [ -n "$candidates" ]; then
-  if [ $simulator != verilator ] || [ -n "$netlist" ] || [ "$vectors" != build/vectors ]; then
+  if [ $simulator != verilator ] || [ -n "$netlist" ] || [ "$vectors" != build/vectors ] \
+     || [ "$file_list" != rtl/files.f ]; then
     usage
   fi
   level=rtl-ncand$candidates
