@@ -163,7 +163,19 @@ signoff-1.0: vectors final paths handoff
 	$(MAKE) --no-print-directory -k checks check-timing-model && exit $$verdict
 
 signoff:
-	$(MAKE) --no-print-directory -k signoff-1.0 eco-signoff eco2-signoff
+	$(MAKE) --no-print-directory -k signoff-1.0 eco-signoff eco2-signoff early-slot-marker
+
+# EARLY SLOT MARKER
+# Slot markers 13 down to 0 idle cycles after symbol 13, on the RTL and bench of releases 1.0 and 1.2 (1.1's
+# labeler and front end are 1.0's). Every release misses this case at one idle cycle; it is listed as open.
+.PHONY: early-slot-marker
+early-slot-marker: vectors eco2-src
+	python3 tests/cases/early_slot_marker.py model $(VECTOR_DIR)
+	python3 tests/cases/early_slot_marker.py $(ECO2_SRC)/model $(ECO2_VECTOR_DIR)
+	verdict=0; tools/run_bench.sh early_slot_marker || verdict=1; \
+	tools/run_bench.sh -f $(ECO2_SRC)/files.f -b $(ECO2_SRC)/tb/holyoke_rgm_tb.sv -v $(ECO2_VECTOR_DIR) \
+	  early_slot_marker || verdict=1; \
+	exit $$verdict
 
 # KIT'S EXTRA DRC RULES
 # Alone, on a copy of a final layout (release 1.0's unless EXTRA_DRC_RESULTS names another), as a record beside
