@@ -184,3 +184,23 @@ DR-39 Release table wording: 10-k+7 wrong above k = 10;     low      specificati
       wrong-size and read-only accesses missing; the first           r+10 and h+4 named
       cycle after a reset ambiguous
 ===== ===================================================== ======== ==================================================== ========================================== ========
+
+Probes after release 1.2
+------------------------
+
+Directed runs aimed at the mutant survivors of release 1.2 worked cut rows,
+delayed union writes and early slot markers through the RTL of releases 1.0
+and 1.2. They found one fault that no mutant needs. It is open: no release
+carries a fix.
+
+===== ===================================================== ======== ==================================================== ========================================== ========
+Id    Failing case                                          Severity Fix                                                  Test or run                                State
+===== ===================================================== ======== ==================================================== ========================================== ========
+DR-40 A slot marker one idle cycle or none after symbol     medium   none in releases 1.0 to 1.2. The slot's end must     ``make early-slot-marker``: gaps 13 to 2   open
+      13's last element: the front end's slot end reaches            mark the half of the slot that ended, whatever       pass, gap 1 loses the record (releases
+      the labeler after the next slot's start, so the new            order the two signals reach the labeler in           1.0 and 1.2)
+      slot's half is marked for the fold and the ended
+      slot's record is lost. The FFT's contract (1,108
+      idle cycles) rules the case out, but the
+      specification takes such a marker as usual
+===== ===================================================== ======== ==================================================== ========================================== ========

@@ -611,6 +611,8 @@ element, the tracker counts the ended slot under that slot's own
 configuration, as above. With 12 or fewer, CTRL.override of the
 configuration that this marker applies decides whether the ended slot is
 counted. This specification states no other effect of such a gap.
+Releases 1.0 to 1.2 miss this rule with one idle cycle or none: the ended
+slot's record is lost (design review, DR-40).
 
 AHB-Lite slave
 --------------

@@ -1,0 +1,53 @@
+Early slot marker
+=================
+
+The interface specification (section Numerology and slot numbering, Early
+slot marker) takes a ``re_slot_start`` that follows symbol 13's last element
+after fewer idle cycles than the input contract asks as usual. Directed
+probe runs for the mutant survivors of release 1.2 tried such markers and
+found that the ended slot's record is lost after one idle cycle or none. We
+kept the case as ``tests/cases/early_slot_marker.py`` and ``make
+early-slot-marker`` (commit 8c99143), which runs it on the RTL and bench of
+release 1.0 and of release 1.2. Release 1.1's front end and labeler are
+release 1.0's.
+
+The case runs 16 short slots of 16 PRBs at 30 kHz, each with one block of
+occupied cells (PRBs 3 to 8, symbols 1 to 12), so that each slot ends with
+one record. Slots 1 to 14 end with an early marker after 13, 12, ... 0 idle
+cycles, slot 0 and slot 15 with the usual gap. The bench stops at its first
+miss.
+
+.. code-block:: text
+
+   test=early_slot_marker           FAIL        1.3
+       record check failed: test early_slot_marker, clk_smp edge 243218, beat 26 (recs.txt line 15, beat 0):
+       expected 0d00001820700240 last 0, got 8e00000000000000 last 0
+
+======= ================================ ===============================
+Slot    Idle cycles before the next      Releases 1.0 and 1.2
+        slot's marker
+======= ================================ ===============================
+0       1,108 (contract)                 record as expected
+1 to 12 13 down to 2                     records as expected
+13      1                                record lost; an EMPTY record
+                                         of slot 14 comes in its place
+14      0                                not reached in this run; a
+                                         one-off probe run missed there
+                                         too
+======= ================================ ===============================
+
+Cause. The front end raises ``fe_slot_start`` from the marker at its input
+and ``fe_slot_end`` from the last PRB's pipeline, two edges after that PRB is
+done. With one idle cycle or none, the new slot's start reaches the labeler
+first. The labeler moves ``current_par`` to the new slot's half, and the
+slot end that follows sets ``fold_pending`` on that half. The ended slot's
+half is never folded, and the new one is folded at once, before any cell of
+it has arrived.
+
+Fix. None has landed. The slot end must mark the half of the slot that
+ended, whatever the order in which the two signals arrive, for example by
+carrying the ended slot's parity with ``fe_slot_end``. Releases 1.0 to 1.2
+stay as they are, and the case stands open as design review DR-40.
+
+Not checked: 60 kHz slots, the full 273-PRB grid, slots with several
+records, tags after the first miss, and gap 0 in the kept run.

@@ -28,7 +28,15 @@ caught against a bar of 26. Mutant 11 (the acknowledge synchroniser's output
 register without its reset) changes no port, but the tool's proof stops at 8
 time frames, short of the 9-cycle release count, so it counts as a survivor.
 Our own proof stands in (`make eco2-mutant-proof`, SymbiYosys with PDR), and
-the item stays in `signoff/pending` as a fault of the tool.
+the item stays in `signoff/pending` as a fault of the tool. A second try
+with the same tool version, after the release, drew the same 25 of 30.
+
+A directed probe after the release found a fault of every release, design
+review DR-40: a slot marker one idle cycle or none after a slot's last
+element loses that slot's record. The FFT's input contract rules the case
+out, but the specification promises it; it stands open in `signoff/pending`
+with the failing case `make early-slot-marker`, which `make signoff` now runs
+after the three releases.
 
 **Release 1.1 (commit e0139f2)** and **release 1.0 (commit 85b664a)** stay
 buildable and signed off: `make eco-layout` and `make final` rebuild their
@@ -94,6 +102,12 @@ run is named. Releases 1.0 and 1.1 are in `runs/release_1.0.rst` and
 
 - Sign-off's mutant draw of release 1.2, 25 of 30 against 26 (above). Every
   other check of the three configurations passes, and every own check.
+- Design review DR-40, in every release: a slot marker one idle cycle or
+  none after symbol 13's last element loses the ended slot's record, where
+  the specification takes such a marker as usual. The input contract's
+  1,108 idle cycles rule the case out. `make early-slot-marker`, part of
+  `make signoff`, keeps the case on releases 1.0 and 1.2 and fails at one
+  idle cycle; no release carries a fix.
 - The kit's extra DRC rules are left out of a release of this size. They
   ran on their own on the layouts of releases 1.0 and 1.2, with no marker,
   and not on release 1.1's. The kit's density rules were not run: the layout has filler cells and no
@@ -122,8 +136,9 @@ Known limits and weaknesses:
   counted in FIND_ERRORS (interface specification, section Labeling).
 - A slot shorter than 3 cycles (a marker error) records the next slot's n_s.
 - Survivors of the mutant draws: 5, 9, 18 and 24 in every release, argued in
-  `doc/verification.rst` from the RTL, not proved by a tool; mutant 11 in
-  release 1.2, proved by our own check; the control draw's 98 and 109 in
+  the verification plan (section Mutants) from the RTL, and on release 1.2
+  tested by directed runs and SymbiYosys proofs that are not kept as
+  scripts; mutant 11 in release 1.2, proved by our own check; the control draw's 98 and 109 in
   release 1.2. Mutant 98 was once undecided, so a survivor, on a loaded
   machine.
 - poppy runs of the RTL from random two-state starts fail on `mbist_fail`
@@ -201,6 +216,7 @@ clone of commit 3f4cce6 passed it in 580 s.
 | `make eco2-src`, `make eco2-synth`, `make eco2-layout` | release 1.2: the copy with both patches, its synthesis, the ECO on release 1.1's layout |
 | `make eco2-paths`, `make eco2-handoff`, `make eco2-views`, `make eco2-checks` | release 1.2's worst paths (also through the ECO's nets and to `hreadyout` and `hresp`), views and own checks |
 | `make eco2-mutant-proof` | the proof that stands in for sign-off's on mutant 11 |
+| `make early-slot-marker` | the open case DR-40 on the RTL of releases 1.0 and 1.2; fails |
 | `make extra-drc EXTRA_DRC_RESULTS=...` | the kit's extra DRC rules alone on a final layout |
 | `make synth`, `make place` | synthesis, floorplan and placement with scan |
 | `make final` | clock tree, routing, fill, GDS, netlist and SDC |
