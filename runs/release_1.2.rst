@@ -115,3 +115,32 @@ Not run or not judged
   release 1.0's placed netlist. Sign-off's equiv check proves release 1.2's
   routed netlist equal to the patched synthesis, and its rtl check leaves 163 of
   21,921 compare points to random runs (release 1.1: 166 of 21,918).
+
+Second run, commit 66ffe51
+--------------------------
+
+``make signoff`` ran again in a fresh clone of commit 66ffe51, which adds
+the early slot marker case (``make early-slot-marker``) after the three
+releases, with an empty build folder and an empty home folder (run
+``release-1.2b``). It took 6,249 s and ended with exit 2.
+
+* The three layouts came out byte for byte as before: ``6_final.def``
+  ``1e5c6b817447...``, ``6d09bf2874b4...`` and ``30aa359aba6e...``.
+* Releases 1.0 and 1.1: SIGNOFF PASS, 31 and 32 checks passed.
+* Release 1.2: SIGNOFF FAIL, 32 checks passed, mutants failed with the same
+  draw (25 of 30; control 18 of 20), still signoff 1.6d.
+* Every own check of the three releases passed, the proof for mutant 11
+  included.
+* ``make early-slot-marker`` failed on releases 1.0 and 1.2 at the slot
+  that ends one idle cycle before the next marker, as in run
+  ``early-slot-marker`` (design review DR-40).
+
+.. code-block:: text
+
+   SIGNOFF PASS holyoke_rgm: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS holyoke_rgm-eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF FAIL holyoke_rgm-eco2 (not signed off): 32 passed; failed: mutants; not applicable: levels
+   MUTANT PROOF PASS: u_ahb.u_read_ack_sync.q never reset differs only before the bus side's first edge
+   test=early_slot_marker           FAIL        1.2
+       record check failed: ... beat 26 (recs.txt line 15, beat 0): expected 0d00001820700240 last 0, got 8e00000000000000
+   RELEASE RUN rc=2 wall=6249 s

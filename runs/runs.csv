@@ -23,3 +23,4 @@ release-1.2,3f4cce6,2,routed,33401,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0
 extra-drc-1.2,63a2cd0,2,routed,33401,2655.84 x 1776.60,53.00,,,,,0,754774,the kit's extra DRC rules alone on release 1.2's layout (DEF 30aa359aba6e): 0 markers in 862 rules; 12627 s
 mutants-1.2-retry,74bc125,2,rtl,,,,,,,,,,sign-off's lock design bench and mutants on release 1.2's configuration with signoff 1.6d again: 25 of 30 and 18 of 20 as in release-1.2; the pending tool row stands; 414 s of mutants
 early-slot-marker,8c99143,2,rtl,,,,,,,,,,make early-slot-marker on releases 1.0 and 1.2: gaps of 13 down to 2 idle cycles pass; at 1 the ended slot's record is lost (design review DR-40); fails on both
+release-1.2b,66ffe51,2,routed,33401,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,754774,make signoff from a fresh clone: layouts byte for byte as in release-1.2; 1.0 and 1.1 SIGNOFF PASS; 1.2 SIGNOFF FAIL on mutants alone (25 of 30); every own check passes; early-slot-marker fails (DR-40); 6249 s

@@ -28,8 +28,11 @@ caught against a bar of 26. Mutant 11 (the acknowledge synchroniser's output
 register without its reset) changes no port, but the tool's proof stops at 8
 time frames, short of the 9-cycle release count, so it counts as a survivor.
 Our own proof stands in (`make eco2-mutant-proof`, SymbiYosys with PDR), and
-the item stays in `signoff/pending` as a fault of the tool. A second try
-with the same tool version, after the release, drew the same 25 of 30.
+the item stays in `signoff/pending` as a fault of the tool. Two more tries
+with the same tool version after the release drew the same 25 of 30: the
+mutant check alone, and a second fresh-clone `make signoff` of commit
+66ffe51 (run `release-1.2b`, 104 minutes), which rebuilt the three layouts
+byte for byte and gave the same verdicts.
 
 A directed probe after the release found a fault of every release, design
 review DR-40: a slot marker one idle cycle or none after a slot's last
