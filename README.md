@@ -209,7 +209,7 @@ floorplan and scan targets, runs the early sign-off on the placed DEF and
 proves the placed netlist equal to the RTL; then the model tests and the
 bench with coverage and mutants of releases 1.1 and 1.2 on their patched RTL
 (release 1.2's ends SIGNOFF PARTIAL with the mutant draw open). A clean
-clone of commit 3f4cce6 passed it in 580 s.
+clone of commit 66ffe51 passed it in 678 s.
 
 | Target | Does |
 |---|---|
