@@ -177,6 +177,23 @@ early-slot-marker: vectors eco2-src
 	  early_slot_marker || verdict=1; \
 	exit $$verdict
 
+# RELEASES 1.0 TO 1.2
+# Commit 961d552 is the last whose make signoff rebuilds and signs off releases 1.0, 1.1 and 1.2 (release 1.1
+# and 1.2 as ECOs). Its tree is cloned into build/releases-1x with a build folder of its own, and its make
+# signoff runs there, as from a fresh checkout. Not part of CI or of this design's sign-off.
+RELEASES_1X_COMMIT = 961d552
+RELEASES_1X_DIR = build/releases-1x
+.PHONY: releases-1x
+releases-1x:
+	rm -rf $(RELEASES_1X_DIR)
+	mkdir -p $(RELEASES_1X_DIR)/build
+	git clone --quiet --no-checkout $(CURDIR) $(RELEASES_1X_DIR)/tree
+	git -C $(RELEASES_1X_DIR)/tree checkout --quiet --detach $(RELEASES_1X_COMMIT)
+	ln -s ../build $(RELEASES_1X_DIR)/tree/build
+	# a clean environment: none of this checkout's exported flow settings reach the release's make
+	cd $(RELEASES_1X_DIR)/tree && /usr/bin/time -f 'releases 1.0 to 1.2: %e s' env -i PATH="$$PATH" HOME="$$HOME" \
+	  PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$(PYTHON_EXE)" make signoff 2>&1 | tee ../signoff.log
+
 # KIT'S EXTRA DRC RULES
 # Alone, on a copy of a final layout (release 1.0's unless EXTRA_DRC_RESULTS names another), as a record beside
 # the sign-off: a release of over 10,000 cells leaves them out. They ran for hours on this die; the configuration
