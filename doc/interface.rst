@@ -13,8 +13,8 @@ Parameters
 ========== ======= =====================================================
 Name       Value   Meaning
 ========== ======= =====================================================
-N_CAND     2       Candidate scrambling IDs searched (2 to 6)
-N_RS       1       Reference-store macros, ceil(208 x N_CAND / 512)
+N_CAND     4       Candidate scrambling IDs searched (2 to 6)
+N_RS       2       Reference-store macros, ceil(208 x N_CAND / 512)
 TAG_LAT    16      Tag latency in clk_smp cycles
 FIND_MAX   6       Merge-table reads allowed for one upper-neighbour find
 ========== ======= =====================================================
@@ -463,7 +463,21 @@ state becomes (cand, 1); if cand = v it becomes (v, n + 1); otherwise (v, n -
 1). The initial state is (7, 0).
 
 Slot end. The slot ends after the last PRB of symbol 13, or at a marker
-error that ends it early. Its labels are then folded, in increasing label
+error that ends it early. The input contract puts at least 572 idle cycles
+between symbol 13's last element and the next slot marker, but the block
+does not rely on them. With symbol 13's last element sampled at edge k, a
+``re_slot_start`` sampled at edge k + 1 + g, for any g >= 0 idle cycles
+(g = 0 is a marker on the very next element), is no marker error and ends
+the slot exactly as a later marker would:
+
+* the last PRB's tag is sampled at edge k + TAG_LAT, with the ended slot's
+  symbol 13, and its cell is written to the ended slot's bank;
+* the ended slot's labels are folded and its records leave as below, the
+  second beat of its last record within 8,192 cycles of edge k;
+* its bank becomes readable over AHB and its counts reach the tracker as
+  after any slot end;
+* the marker's element is the first element of symbol 0 of the new slot,
+  whose tags, cells and records follow the same rules. Its labels are then folded, in increasing label
 order: each label x whose root r differs from x is merged into r. prb_first,
 sym_first take the minimum; prb_last, sym_last the maximum; count adds; energy
 adds by the rule above with r's sum as the first operand; the vote combines
@@ -604,15 +618,13 @@ Host override. When CTRL.override is set, the tracker is held in UNARMED and
 a switch is decided at the end of each slot whose mu differs from
 CTRL.override_mu, with the same timing rules.
 
-Early slot marker. A ``re_slot_start`` that follows the last element of
-symbol 13 after fewer idle cycles than the input contract asks is taken as
-usual and is no marker error. If it comes 13 or more idle cycles after that
-element, the tracker counts the ended slot under that slot's own
-configuration, as above. With 12 or fewer, CTRL.override of the
-configuration that this marker applies decides whether the ended slot is
-counted. This specification states no other effect of such a gap.
-Releases 1.0 to 1.2 miss this rule with one idle cycle or none: the ended
-slot's record is lost (design review, DR-40).
+Early slot marker. The slot end of section Statistics and records holds
+for a ``re_slot_start`` after any gap, none included. For the tracker, if
+the marker comes 13 or more idle cycles after symbol 13's last element, the
+ended slot is counted under that slot's own configuration, as above. With 12
+or fewer, CTRL.override of the configuration that this marker applies
+decides whether the ended slot is counted. This specification states no
+other effect of such a gap.
 
 AHB-Lite slave
 --------------

@@ -103,21 +103,77 @@ shift   40 ns       40 ns      test_mode 1, scan_en 1, mbist_en 0
 mbist   8.138 ns    20 ns      test_mode 0, scan_en 0, mbist_en 1
 ======= =========== ========== ==============================================
 
+Sizes at N_CAND 4
+-----------------
+
+Release 2.0 runs the planned four candidates. Releases 1.0 to 1.2 ran two,
+the count nearest the first estimate of 30,000 cells; at four the block is
+about 40,500 cells, which is the corrected estimate. Nothing is added or
+removed to move the count. The front end is the unit that grows, about 1,500
+cells a candidate beyond its squarers, and the reference store gains its
+second macro.
+
+The first synthesis of release 2.0's RTL (release 1.2's behaviour with the
+slot-end fix) gave these cells, flip-flops and standard-cell areas. The
+figures at RTL freeze are in section RTL freeze.
+
+=============== ======= ======= ========== ======== ==========
+Unit            Cells   Flops   Area um2   Macros   1.0 cells
+=============== ======= ======= ========== ======== ==========
+u_frontend      18,229  1,889   244,903    0        12,100
+u_gold          2,244   475     41,428     2        1,807
+u_gridwriter    6,897   1,514   123,071    8        6,830
+u_labeler       2,508   595     46,438     2        2,467
+u_clusterer     5,190   1,273   96,951     2        5,149
+u_numerology    1,261   184     18,986     0        1,272
+u_ahb           3,492   913     70,285     0        3,052
+u_mbist         271     57      4,679      0        274
+top             372     143     8,783      0        350
+total           40,464  7,043   655,525    14       33,301
+=============== ======= ======= ========== ======== ==========
+
+The AHB slave's growth over release 1.0 is release 1.1's and 1.2's reset
+and bus-side logic and the two added candidate ID registers.
+
+Macros. Fourteen macros hold 1.979 mm2:
+
+================ ================================ ===== ================
+Store            Macro                            Count Size um
+================ ================================ ===== ================
+grid store       RM_IHPSG13_1P_512x64_c2_bm_bist  8     784.48 x 191.34
+reference store  RM_IHPSG13_1P_512x64_c2_bm_bist  2     784.48 x 191.34
+label buffer     RM_IHPSG13_2P_512x16_c2_bm_bist  1     402.61 x 219.77
+merge table      RM_IHPSG13_2P_512x16_c2_bm_bist  1     402.61 x 219.77
+stats store      RM_IHPSG13_2P_512x32_c2_bm_bist  2     685.49 x 219.77
+================ ================================ ===== ================
+
+A candidate needs 208 reference words for two slots, so four take 832 of the
+two macros' 1,024.
+
+Outline. The floorplan script sizes the core from the synthesized netlist:
+7,043 flip-flops at the scan twin's 68.95 um2 and every other cell at its
+own area give 796,308 um2 of cells, and with 1,979,288 um2 of macros the
+core at 53.00% is 2,798.88 x 1,871.10 um (1.496:1, rows and sites rounded
+up). With the supply ring's margin of 49.92 um and 49.14 um the die is
+2,898.72 x 1,969.38 um, 5.709 mm2, 10.5% over release 1.x's 5.167 mm2. The
+spare cells (section Spare cells) are placed after the outline is sized and
+add less than 0.1 point of utilization.
+
 Floorplan
 ---------
 
-The macros occupy 1.979 mm2: ten 512x64 single-port macros of 784.48 x
-191.34 um, two 512x16 two-port macros of 402.61 x 219.77 um and two 512x32
-two-port macros of 685.49 x 219.77 um. The outline is a 3:2 rectangle, long
-side east-west, sized for 53% utilization of the netlist that placement
-starts from, with every flip-flop counted at its scan twin's area.
+The outline is a 3:2 rectangle, long side east-west, sized for 53%
+utilization of the netlist that placement starts from, with every flip-flop
+counted at its scan twin's area.
 
 ============================ =====================================================
 Region                       Content
 ============================ =====================================================
 north-east                   grid store, two columns of four, pairs facing across
                              an 80 um pin channel that holds their read registers
-north-west                   reference store, one facing pair, over the front end
+north-west                   reference store, RS0 and RS1 as one facing pair
+                             flush with the west and north edges, over the front
+                             end and beside the Gold generator that writes it
 south edge                   label buffer and merge table under the labeler, ST0
                              and ST1 under the clusterer, pins north
 centre band, west to east    front end, grid writer, labeler, clusterer, tag and
@@ -126,9 +182,40 @@ north centre                 AHB slave at the north pins
 centre south                 test access and BIST engine at the test pins
 ============================ =====================================================
 
+Macro places in the first placement (lower left corners, um):
+
+=================== ======= ========== ========== ===========================
+Macro               Orient  x          y          Pins face
+=================== ======= ========== ========== ===========================
+RS0                 R0      49.92      1,728.90   south, into the pin channel
+RS1                 MX      49.92      1,457.56   north, into the pin channel
+grid 0, 4           R0      1,239.84,  1,728.90   south
+                            2,064.32
+grid 1, 5           MX      as above   1,457.56   north
+grid 2, 6           R0      as above   1,226.22   south
+grid 3, 7           MX      as above   954.88     north
+label buffer        MX      49.92      49.14      north
+merge table         MX      492.53     49.14      north
+ST0                 MX      1,437.82   49.14      north
+ST1                 MX      2,163.31   49.14      north
+=================== ======= ========== ========== ===========================
+
 Every macro keeps its pins on one long edge, on Metal2, unrotated (R0 or
-MX). Channels between macros are at least 40 um, with soft blockages in
-their mouths.
+MX). The reference pair faces across an 80 um pin channel like the grid
+store's pairs, so the Gold generator's write registers and the front end's
+read registers sit between them. Channels between macros are at least 40 um,
+with soft blockages in their mouths.
+
+West-east buses. The centre band between the south macros (top edge at
+y = 268.91 um) and the lowest grid store row (y = 954.88 um) is 686 um
+tall, and west of the grid store it reaches the reference pair (y =
+1,457.56 um), so the front end's outputs and the tag path run east below
+the grid store and cross no macro strip. The east pins take the edge's
+widest stretch that no macro meets, which lies in that band. The AHB
+slave at the north pins reaches the grid store's read registers through the
+west mouths of its pin channels, and the clusterer's record reads run north
+from the south edge through the centre band. No channel is capped, and
+Metal5 over the logic band carries no supply stripe (section Power grid).
 
 Power grid
 ----------
@@ -145,6 +232,19 @@ power. Static drop is linear in current, so this is 1.6% at the virus's own
 power. Clock buffers and macro clock pins are held to 1.5% at 1.25 times, or
 1.2% at the virus's power.
 
+Power virus at N_CAND 4. The virus (full-scale alternating samples, labels
+merging at nearly every cell, continuous grid readback) drew 35.06 mW at
+N_CAND 2 in release 1.2's sign-off, with a worst drop of 0.21% (2.26 mV).
+Its current is concentrated in the front end's squarers, whose area grows
+from 160,301 to 244,903 um2; the other units grow by 5%. Taking the front
+end as half of the power at N_CAND 2 and scaling each half by its area
+gives about 45 mW, an estimate. Static drop is linear in current, so the
+worst drop is about 0.27%, and with the 1.5 times longer path from the
+front end's north-west corner to the south taps over the wider die, under
+0.45%, against 1.6%. The TopMetal1 and TopMetal2 straps keep release 1.x's
+75.6 um pitch; the measured figure of the first full pass replaces this
+estimate.
+
 Test
 ----
 
@@ -155,119 +255,62 @@ none ending on a synchroniser's first stage. ``scan_en`` gets a buffer tree.
 The MBIST engine runs March C- on every macro at ``clk_smp`` through the
 macros' BIST ports.
 
-Release 1.1: the reset release ECO
-----------------------------------
+Spare cells
+-----------
 
-Release 1.1 makes a reset pulse of any length safe (interface specification,
-section Clocks and resets). Each reset synchroniser gains a release counter,
-and the other domain's synchroniser samples the counted domain reset instead
-of the pin. The change is an ECO on release 1.0's routed database, which
-``make`` rebuilds byte for byte from release 1.0's sources; 1.1's RTL, model
-and bench are a patch that ``make`` applies to a copy.
+Spare cells let a later metal-only ECO change logic without moving a placed
+cell. They are placed after global placement, so that they take free sites
+near the logic and not the outline's share: 24 groups, one for each region of
+a 6 x 4 grid over the core (regions of about 466 x 468 um), so that a fix
+anywhere has a group within about 330 um. A region that macros cover holds
+its group at the free site nearest its centre.
 
-The netlist change comes from the synthesis of the patched RTL. Synthesis
-gives the two counters as 31 new cells: per domain a test-mode mux that takes
-the pin or ``held`` to the counter's reset, the count and ``done`` flip-flops,
-and the incrementer and compare gates: 6 flip-flops and 13 gates on clk_smp,
-4 flip-flops and 8 gates on hclk, muxes included. ``done`` drives the net that ``held`` drove,
-which goes on to the domain's test-mode mux and reset tree, and ``held`` gets a
-net of its own. The hclk synchroniser of the sample reset took the pin through
-a buffer of its own, which now takes the sample domain's reset mux output; the
-clk_smp synchroniser of the hclk reset takes the hclk reset mux output
-directly. Both muxes sit beside the synchronisers, so the new wires are short.
+A group holds the library's common gates and one of each other kind that
+ECOs need:
 
-The physical rules of the ECO:
+=================== ===== ============================================
+Cell                Count Inputs tied to
+=================== ===== ============================================
+sg13g2_inv_1        1     low
+sg13g2_nand2_1      1     low
+sg13g2_nor2_1       1     low
+sg13g2_and2_1       1     low
+sg13g2_or2_1        1     low
+sg13g2_xor2_1       1     low
+sg13g2_a21oi_1      1     low
+sg13g2_mux2_1       1     low
+sg13g2_buf_2        1     low
+sg13g2_sdfrbp_1     1     D, SCD, SCE low; RESET_B high; CLK on clk_smp
+sg13g2_tielo        3     drive the group's low inputs, at most 8 each
+sg13g2_tiehi        1     drives the flip-flop's RESET_B
+=================== ===== ============================================
 
-* No start cell moves, changes or goes. The new cells take the nearest free
-  sites beside their synchroniser, found by the detailed placer with every
-  start cell locked.
-* Each new flip-flop hangs on the nearest existing leaf of its domain's tree
-  with fewer than 8 sinks (the Liberty fanout limit), and on the nearest
-  scan-enable net with room.
-* Each new flip-flop is a scan flip-flop and joins the chain of its clock
-  whose member lies nearest, right after that member, on the condition that
-  the clk_smp chains stay within two flip-flops of each other; never after a
-  synchroniser's first stage. The ECO writes the new chain list.
-* The counters reset from ``held`` through the new mux, and from the reset pin
-  in test mode, as the existing synchronisers do.
-* Only the nets whose pins changed are routed, in one incremental global
-  route and a detailed route that keeps the sound wires of the start. Fillers
-  come back wherever the rows are as they were. No timing repair runs.
+That is 14 cells a group and 336 in all (10 logic cells and 4 tie cells a
+group), 0.8% of the function's cells, reported apart from the function's
+count. The gates and tie cells are ``dont_touch``, so repair neither sizes
+nor removes them. The flip-flops stay free, because the clock tree builder
+must connect their clock pins; they are leaves of the ``clk_smp`` tree like
+any other register.
 
-The ECO's sign-off configuration holds the start's ports, pin shapes and order,
-outline and placement, and bounds the cells added, removed, resized and moved
-and the nets rerouted. Its other limits are release 1.0's.
+* Scan: the spares are created after the chains are stitched and join no
+  chain; the scan flush covers the chains and reads no spare.
+* Equivalence: the spares drive no net that reaches a port or a function
+  register, so the proof of the placed netlist against the RTL sees them as
+  unread logic.
+* Reset X-check: the spare flip-flop's output drives nothing, so no control
+  output depends on it; its reset pin is tied inactive, and its state stays
+  unknown, which no check reads.
+* IR drop: the spares take leakage, and the flip-flops' clock pins load the
+  tree, so they are in the power that the drop analysis spreads; their data
+  pins never switch.
 
-Release 1.2: the bus-side release ECO
--------------------------------------
+Releases 1.0 to 1.2
+-------------------
 
-In release 1.1 the whole hclk domain waited for the release count, and the
-AHB slave answered OKAY with no effect up to edge r+9 after ``hresetn``.
-Release 1.2 splits the hclk domain in two (interface specification, section
-Clocks and resets). The bus side is released on the synchroniser's second
-flip-flop, as in release 1.0, and serves every access that stays in hclk
-from edge r+2. The crossing end keeps the counted release, which the short
-pulse guarantees of release 1.1 rest on, and an access that must cross waits
-for it with ``hreadyout`` low. A transfer sampled at edge r+1, while the bus
-side is still in reset, is answered with ERROR.
-
-Design:
-
-* ``u_bus_reset_sync`` gives three signals: the counted reset, the two-flop
-  release (``held`` through a test-mode mux), and a flag that is high in the
-  single cycle after edge r+1 (``held`` high, the count at 0, ``done`` low).
-  The clk_smp synchroniser is unchanged.
-* The AHB state machine, staging bank and outputs take the two-flop release.
-  The commit and read request toggles, the commit flags and the two
-  acknowledge synchronisers take the counted reset, as does the sample
-  side's synchroniser of the hclk reset.
-* A COMMIT write is held for one wait state, in which its data is seen, and
-  is sent, held or refused at the edge that ends it. This closes the window
-  in which a COMMIT could end OKAY while the sample domain had just gone into
-  reset.
-* A crossing read whose address comes before the crossing end is released
-  waits in a new state of the bus state machine and is sent at edge r+10.
-* ``u_ahb.early_transfer`` (no reset) records whether a transfer was sampled
-  at each edge. In the cycle after edge r+1, ``hreadyout`` is forced low and
-  ``hresp`` high when it is set, and the state machine takes the error's
-  second cycle at edge r+2.
-
-The reset nets. Since release 1.1 the start's hclk test-mode mux takes
-``done`` and drives one buffered tree to every hclk flip-flop's ``RESET_B``
-(about 290 pins). The ECO gives that mux ``held`` again, as in release 1.0,
-so the existing tree becomes the bus side's reset unchanged. The eight
-flip-flops of the crossing end (``commit_req``, ``commit_busy``,
-``commit_load``, ``read_req`` and both stages of the two acknowledge
-synchronisers) and the sample side's synchroniser of the hclk reset move to
-a new net, driven by a copy of the patched synthesis's mux of ``done`` and
-the pin. Both nets are timed by sign-off's recovery and removal checks in
-every mode.
-
-The ECO works on release 1.1's routed database, which ``make`` rebuilds from
-release 1.0's sources and release 1.1's patch, with a second patch on top.
-Release 1.2's netlist change is larger than 1.1's: the next-state logic of
-the bus state machine and of the registers that depend on the commit and
-read decisions changes, as do both outputs. The ECO therefore takes from the
-synthesis of the patched RTL the whole fan-in cone, back to register outputs
-and ports, of each register and output whose logic the patch changes, and
-connects it in place of the start's. The cones of eleven registers (the three
-state bits, ``hreadyout``, ``hresp``, ``read_req``, the three commit flags, the
-staged load bit, and ``hrdata[8]``, since a SLOT_SET read returns the next
-load bit, which a COMMIT clears), of the two outputs, of the new flip-flop
-and of the crossing end's reset come to 270 cells, the flip-flop included.
-The equivalence check of sign-off found ``hrdata[8]``, which the first list
-left out. Seven buffers keep the nets that the cones load within the fanout
-limit of 8, and three put a buffer between a port and the new logic where the
-flow's repair had left an inverter on the port. Start gates that then drive
-nothing, 53 of them, are removed, and the sign-off configuration names them. Every other physical rule of release 1.1 holds:
-no start cell moves, new cells take free sites beside their logic, the new
-flip-flop joins chain 7 on the nearest hclk scan-enable net, resets are
-controlled from the pins in test mode, only what the ECO touched is
-repaired, routing is incremental and fill is rebuilt only where cells
-changed.
-
-One rule cannot be kept: every hclk leaf of the start drives 8 sinks, the
-Liberty fanout limit, so no existing leaf can take the new flip-flop. It
-gets a new leaf buffer of the leaves' own cell (``sg13g2_buf_8``) on the
-nearest level-3 branch net with room, as deep in the tree as every other
-hclk leaf.
+Releases 1.0 (N_CAND 2, 13 macros), 1.1 and 1.2 are signed off or listed as
+open in their own records. Release 1.1 (reset release) was an ECO on
+release 1.0's routed database, and 1.2 (bus-side release) an ECO on 1.1's. Release 2.0 folds both
+changes into its RTL and is implemented from RTL, so their ECO scripts and
+sign-off configurations are not on this line of the repository. Commit
+961d552 is the last that holds them, and ``make releases-1x`` rebuilds and
+signs off all three from it.
