@@ -190,17 +190,84 @@ Probes after release 1.2
 
 Directed runs aimed at the mutant survivors of release 1.2 worked cut rows,
 delayed union writes and early slot markers through the RTL of releases 1.0
-and 1.2. They found one fault that no mutant needs. It is open: no release
-carries a fix.
+and 1.2. They found one fault that no mutant needs. Releases 1.0 to 1.2 keep
+it; release 2.0 carries the fix.
 
 ===== ===================================================== ======== ==================================================== ========================================== ========
 Id    Failing case                                          Severity Fix                                                  Test or run                                State
 ===== ===================================================== ======== ==================================================== ========================================== ========
-DR-40 A slot marker one idle cycle or none after symbol     medium   none in releases 1.0 to 1.2. The slot's end must     ``make early-slot-marker``: gaps 13 to 2   open
-      13's last element: the front end's slot end reaches            mark the half of the slot that ended, whatever       pass, gap 1 loses the record (releases
-      the labeler after the next slot's start, so the new            order the two signals reach the labeler in           1.0 and 1.2)
-      slot's half is marked for the fold and the ended
-      slot's record is lost. The FFT's contract (1,108
+DR-40 A slot marker one idle cycle or none after symbol     medium   release 2.0: the front end sends symbol 13's end and ``make early-slot-marker`` (run             closed
+      13's last element: the front end's slot end reaches            the slot's end with the marker's slot start when the ``early-slot-marker-2.0``): gaps 13 to 0
+      the labeler after the next slot's start, so the new            slot's last PRB is still in its done pipeline;       at 30 and 60 kHz, full grids, six records
+      slot's half is marked for the fold and the ended               releases 1.0 to 1.2 keep the fault                   a slot, across a switch; fails on release
+      slot's record is lost. The FFT's contract (1,108                                                                    1.2 (``make early-slot-marker-1.2``)
       idle cycles) rules the case out, but the
       specification takes such a marker as usual
 ===== ===================================================== ======== ==================================================== ========================================== ========
+
+Release 2.0
+-----------
+
+The specification, plan and units note of release 2.0 (N_CAND 4, 14 macros,
+the new outline, spare cells and the slot end after any gap) were reviewed
+before its RTL changed, by working cases through the documents and the kit's
+Liberty and LEF by hand; no tool was run for the review. The cases: slot
+markers 0 to 13 idle cycles after symbol 13 at 30 and 60 kHz, across a
+switch, with several records and the full grid; the Gold generator's fill at
+N_CAND 4 and 60 kHz; the outline, channels and west-east buses; the
+candidate stage against 8.138 ns; the power virus against the south taps;
+the spare cells against utilization, the tree builder, scan and the
+equivalence checks. Rows closed by a run passed in the runs named; the
+others name what is still open.
+
+===== ===================================================== ======== ==================================================== ========================================== ========
+Id    Failing case                                          Severity Fix                                                  Test or run                                State
+===== ===================================================== ======== ==================================================== ========================================== ========
+DR-41 The tracker at an early marker had two rules: with    high     specification: the ended slot is counted under its   ``make early-slot-marker``, runs           closed
+      12 or fewer idle cycles the override of the                    own configuration for every gap, and a clear that    ``_release13``, ``_release12`` and
+      configuration applied at the marker "decides",                 the next configuration asks for acts after the       ``_release0`` (override released at the
+      without an outcome; with an ID change at a marker              count. RTL: the tracker keeps the ended slot's       marker); an ID change at an early marker
+      after no gap the clear came before the count, so               configuration from ``fe_slot_end`` and defers the    is not in a run
+      ARMED showed one slot early                                    clear (these runs failed on the RTL before it)
+DR-42 At gap 0 the next slot's start leads the ended        high     none in the RTL, which carries the slot per PRB:     ``make early-slot-marker``, runs           closed
+      slot's last cell (k+12) and its slot end (k+4); the            labeler half at PRB start, gridwriter bank and mu    ``_users``, ``_grid30``, ``_grid60``: last
+      units note gave no parity with a cell, so across a             from a fill bank that changes 5 edges after the      PRB occupied, ten cells of each ended bank
+      30 to 60 kHz switch the last cell could go to the              start, clusterer half 16 edges back; the units note  and its record window read, gaps 0 and 1
+      new bank with the new mu                                       now states it and the order of the events            around a switch
+DR-43 At gap 0 symbol 0 of the next slot begins before      medium   specification: a symbol's PRBs use F after every     early-slot-marker runs at gap 0, every     closed
+      symbol 13's floor update; "F as when the symbol                earlier symbol's update, whatever the gap; the RTL   tag against the model; the gridwriter's
+      began" then differs between gap 0 and gap 572                  has it 16 cycles after the last PRB                  assertion that no PRB is judged during
+                                                                                                                          an update
+DR-44 References made for n_s + 1 with the slot before's    medium   specification states the outcome: such a slot        none                                       open
+      configuration are flagged valid in a slot after a              correlates against them, shows references valid
+      SLOT_SET load, a counted missed marker or an ID                and is counted by the tracker. Clearing the flag for
+      change; the tracker counts it as collapsed                     such a slot is left to a later release
+DR-45 re_sym_start after symbol 13 without a slot marker    medium   specification: an error after a slot's end sets the  +test=markers (lost slot marker), flags    closed
+      sets "the slot's" error flag when the slot has                 flag of the slot that the next marker starts; a      in records and status against the model
+      already ended and been counted                                 slot's flags, records and count are final at its end
+DR-46 A 60 kHz pulse that waits one slot: the text still    medium   specification: pulse slot p (n+1 or n+2); geometry,  +test=numerology (odd-slot rule at         closed
+      put the geometry change at n+2 and took x from n+1             n_s from slot p's x and references at p+1; SLOT_SET  60 kHz)
+                                                                     wins at the same marker
+DR-47 No edge was given for ``nsb_switch``                  low      specification: out of its register at edge j+4 of    the bench takes the pulse within 8 cycles  open
+                                                                     the marker's edge j, sampled at j+5                  of the marker; the exact edge is not
+                                                                                                                          checked
+DR-48 "Cells written from index 0 up to the last complete   low      specification: per symbol received, PRB 0 up to its  none: the model and RTL keep a count per   closed
+      PRB" contradicts a cut symbol's unwritten cells                last complete PRB                                    symbol; no run reads a cut symbol's cells
+DR-49 The fold rule was spliced into a bullet about the     low      specification: Fold is its own paragraph             reading of the text                        closed
+      next slot
+DR-50 MBIST flag bit 14 had no macro and no value           low      specification: bits at N_CAND 4 listed, unused bits  +test=mbist, status MBIST read back        closed
+                                                                     read 0
+DR-51 The IR estimate scaled the worst drop by total power  low      plan: the front end's own current, about 0.48%       sign-off ir of the first full pass         closed
+      where the worst spot is the front end's (0.48%, not
+      under 0.45%)
+===== ===================================================== ======== ==================================================== ========================================== ========
+
+Cases that held: the Gold fill at N_CAND 4 and 60 kHz takes at most 616
+cycles of the 1,024 allowed, 832 of the two macros' 1,024 words, also after a
+switch; the outline recomputed to 2,798.88 x 1,871.10 um at 53.00% and a
+5.709 mm2 die, with every channel as stated and the 686 um band holding the
+buses and the east pins; 16 squares on 6 squarers meet edge k+10 with the
+16-cycle tag latency; the six-read find fits before k+9 and the records of
+256 labels take about 3,600 cycles of the 8,192; the spare cells take 0.086
+points of utilization, their tie nets at most 8 loads, and the scan,
+equivalence and X-check arguments hold.

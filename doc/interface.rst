@@ -281,8 +281,10 @@ The input contract, which the FFT keeps:
 Slot and symbol boundaries come only from the markers. The block counts
 symbols from ``re_slot_start`` and elements from ``re_sym_start``.
 
-Marker errors. Each of these increments MARKER_ERRORS and sets the slot's
-error flag:
+Marker errors. Each of these increments MARKER_ERRORS and sets the error
+flag of the slot in progress, or, when it comes after a slot has ended and
+before the next ``re_slot_start``, the flag of the slot that this marker
+starts. A slot's flags, records and tracker count are final at its end:
 
 * ``re_sym_start`` while a symbol still has elements to come. The partial PRB
   is dropped (no tag) and a new symbol starts.
@@ -350,13 +352,24 @@ Under the input contract every DMRS symbol is ready; after a marker error it
 may not be. A slot's references are
 valid unless it is the first slot after a reset of the sample domain, or
 the slot before it lasted less than 1,024 cycles (the Gold generator fills
-them in the first 1,024 cycles of the slot before).
+them in the first 1,024 cycles of the slot before). They are made with the
+n_s and the configuration that the slot before expected for this slot
+(section Numerology and slot numbering). A slot whose n_s, candidate IDs or
+DMRS positions then differ (a SLOT_SET load, a counted missed marker, or a
+configuration applied at its marker) correlates against those references
+all the same: its cells show the references as valid, its candidates are
+mostly 7, and the tracker counts it. A host that changes these waits one
+slot before it reads the candidates.
 
 Noise floor and occupancy
 -------------------------
 
-The floor F (16 bits) starts at NF_START after reset. Symbol s uses the value
-that F had when symbol s began, so it depends on earlier symbols only.
+The floor F (16 bits) starts at NF_START after reset. The PRBs of a symbol
+use F after the updates of every earlier symbol, including the last symbol
+of the slot before, whatever the gap between the two symbols (none
+included); F depends on earlier symbols only. With no gap, the next
+symbol's first PRB is judged 16 cycles after the last complete PRB's last
+element, and the update and its threshold are ready by then.
 
 A PRB is occupied when ``energy x 16 > OCC_THR x F``.
 
@@ -477,8 +490,9 @@ the slot exactly as a later marker would:
 * its bank becomes readable over AHB and its counts reach the tracker as
   after any slot end;
 * the marker's element is the first element of symbol 0 of the new slot,
-  whose tags, cells and records follow the same rules. Its labels are then folded, in increasing label
-order: each label x whose root r differs from x is merged into r. prb_first,
+  whose tags, cells and records follow the same rules.
+
+Fold. At its end a slot's labels are folded, in increasing label order: each label x whose root r differs from x is merged into r. prb_first,
 sym_first take the minimum; prb_last, sym_last the maximum; count adds; energy
 adds by the rule above with r's sum as the first operand; the vote combines
 (v1, n1) of r with (v2, n2) of x as: (v1, n1 + n2) if v1 = v2; (v1, n1 - n2) if
@@ -560,9 +574,11 @@ Bits      Field
 0         DMRS symbol
 ========= ================================================================
 
-A cell that was not written in its slot (outside the geometry, or after a
-marker error ended the slot) reads as 0. The cells written are those from
-index 0 in raster order up to the last complete PRB.
+A cell that was not written in its slot reads as 0. The cells written are,
+in each symbol that the slot received, those from PRB 0 up to that symbol's
+last complete PRB; PRBs outside the geometry, after a marker cut a symbol
+short, and in symbols that a marker error dropped or that never came are not
+written.
 
 Numerology and slot numbering
 -----------------------------
@@ -601,30 +617,32 @@ IDs or of the DMRS positions, applied at a slot boundary, returns the tracker
 to UNARMED.
 
 Switch timing. A switch decided at the end of slot n is signalled at the
-start of slot n+1: ``nsb_mu`` takes the new value and ``nsb_switch`` pulses
-for one cycle, the cycle after the block samples slot n+1's ``re_slot_start``.
-``nsb_switch`` is low in every other cycle, and ``nsb_mu`` changes only with
-a pulse; both are 0 after a reset of the sample domain.
-At 60 kHz the pulse is given only at the start of an odd-numbered slot, so a
-switch decided when n+1 would be even waits one slot. The geometry (NPRB,
-slot length), the references and n_s change at the start of slot n+2. With
-x the n_s of slot n+1, slot n+2 gets n_s = 2 x ((x + 1) mod 20) from 30 to
-60 kHz, and ((x + 1) mod 40) / 2 from 60 to 30 kHz. The Gold generator fills
-slot n+2's references during slot n+1 in the new numerology. The slots from
-n+1 until the geometry changes are not counted by the tracker, and no other
-switch is decided in them.
+start of slot p, which is n+1, or n+2 when the pulse waits (below):
+``nsb_mu`` takes the new value and ``nsb_switch`` pulses for one cycle. With
+slot p's ``re_slot_start`` sampled at edge j, ``nsb_switch`` and the new
+``nsb_mu`` leave their output registers at edge j+4, so the FFT samples
+them at edge j+5, like a tag (section Tags). ``nsb_switch`` is low in every
+other cycle, and ``nsb_mu`` changes only with a pulse; both are 0 after a
+reset of the sample domain. At 60 kHz the pulse is given only at the start
+of an odd-numbered slot, so a switch decided when n+1 would be even waits
+one slot and p is n+2. The geometry (NPRB, slot length), the references and
+n_s change at the start of slot p+1. With x the n_s of slot p, slot p+1 gets
+n_s = 2 x ((x + 1) mod 20) from 30 to 60 kHz, and ((x + 1) mod 40) / 2 from
+60 to 30 kHz. A SLOT_SET load that applies at the same marker wins over this
+rule. The Gold generator fills slot p+1's references during slot p in the new
+numerology. The slots from n+1 to p are not counted by the tracker, and no
+other switch is decided in them.
 
 Host override. When CTRL.override is set, the tracker is held in UNARMED and
 a switch is decided at the end of each slot whose mu differs from
 CTRL.override_mu, with the same timing rules.
 
 Early slot marker. The slot end of section Statistics and records holds
-for a ``re_slot_start`` after any gap, none included. For the tracker, if
-the marker comes 13 or more idle cycles after symbol 13's last element, the
-ended slot is counted under that slot's own configuration, as above. With 12
-or fewer, CTRL.override of the configuration that this marker applies
-decides whether the ended slot is counted. This specification states no
-other effect of such a gap.
+for a ``re_slot_start`` after any gap, none included. The tracker counts the
+ended slot under that slot's own configuration (its CTRL.override and
+override_mu, thresholds and counts), whatever the gap. A return to UNARMED
+that the configuration applied at the marker asks for (CTRL.override set, or
+new candidate IDs or DMRS positions) acts after that count.
 
 AHB-Lite slave
 --------------
@@ -745,7 +763,9 @@ data bits equal. A two-port macro writes through port A and reads through
 port B. ``mbist_done`` rises when all macros are finished and stays high
 until the next start. ``mbist_fail`` is high if any macro failed. The fail
 flag of each macro is in status MBIST, in the order grid store 0 to 7,
-reference store 0 to N_RS-1, label buffer, merge table, stats 0, stats 1.
+reference store 0 to N_RS-1, label buffer, merge table, stats 0, stats 1;
+at N_CAND 4 that is bits 0 to 7, 8 and 9, 10, 11, 12 and 13. Flag bits
+above the last macro read 0.
 
 A rising edge of ``mbist_start`` counts only once the sample domain is out of
 reset: the pin must be sampled high at clk_smp edge r+22 or later after

@@ -238,10 +238,11 @@ N_CAND 2 in release 1.2's sign-off, with a worst drop of 0.21% (2.26 mV).
 Its current is concentrated in the front end's squarers, whose area grows
 from 160,301 to 244,903 um2; the other units grow by 5%. Taking the front
 end as half of the power at N_CAND 2 and scaling each half by its area
-gives about 45 mW, an estimate. Static drop is linear in current, so the
-worst drop is about 0.27%, and with the 1.5 times longer path from the
-front end's north-west corner to the south taps over the wider die, under
-0.45%, against 1.6%. The TopMetal1 and TopMetal2 straps keep release 1.x's
+gives about 45 mW, an estimate. Static drop is linear in current, and the
+worst spot is the front end, whose own current grows 1.53 times, so the
+worst drop is about 0.32%, and with the 1.5 times longer path from the
+front end's north-west corner to the south taps over the wider die, about
+0.48%, against 1.6%. The TopMetal1 and TopMetal2 straps keep release 1.x's
 75.6 um pitch; the measured figure of the first full pass replaces this
 estimate.
 
@@ -298,8 +299,8 @@ any other register.
   register, so the proof of the placed netlist against the RTL sees them as
   unread logic.
 * Reset X-check: the spare flip-flop's output drives nothing, so no control
-  output depends on it; its reset pin is tied inactive, and its state stays
-  unknown, which no check reads.
+  output depends on it; its reset pin is tied inactive, and it takes its tied
+  D of 0 at its first clock edge, which no check reads.
 * IR drop: the spares take leakage, and the flip-flops' clock pins load the
   tree, so they are in the power that the drop analysis spreads; their data
   pins never switch.

@@ -117,10 +117,23 @@ Stream events from the frontend, registered: ``fe_slot_start`` (edge j+1 of
 the slot's first element, with the new ``slot_par``), ``fe_sym_end`` (edge
 k+4 of the last complete PRB of a symbol, or the edge after a marker cuts a
 symbol short), ``fe_slot_end`` (with ``fe_sym_end`` of symbol 13, or the edge
-after a marker error ends the slot early, which can coincide with
-``fe_slot_start``; the ending is handled first), ``fe_marker_err`` (pulse).
+after a marker error ends the slot early), ``fe_marker_err`` (pulse).
 ``slot_par`` toggles at each ``fe_slot_start``, starting from 0 for the first
 slot after reset.
+
+The ending never follows the next start. A slot marker one idle cycle or none
+after symbol 13's last element (edge k) comes while that PRB is still in the
+frontend's done pipeline: ``fe_sym_end`` and ``fe_slot_end`` of symbol 13 then
+go out with the marker's ``fe_slot_start`` (edge k+2 or k+3), two edges or one
+before the PRB's ``fe_prb_done``, as after a marker that cuts a symbol, and
+not again at k+4. Where the two coincide, every unit handles the ending
+first. The PRBs still in flight keep their slot: the labeler takes the half
+at the PRB's start, the gridwriter takes the bank at ``fe_prb_done`` from a
+fill bank that changes 5 edges after ``fe_slot_start``, with the bank's own
+``mu`` and references flag, and the clusterer takes a cell's half from
+``slot_par`` 16 edges before the cell. The numerology tracker keeps the
+ended slot's configuration from ``fe_slot_end`` and applies a clear that the
+next configuration asks for after the count.
 
 Reference store read
 --------------------
