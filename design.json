@@ -32,7 +32,7 @@
     "inc": [],
     "data": ["build/vectors"],
     "seconds": 40,
-    "plusargs": ["+test=full", "+test=virus", "+test=numerology", "+test=labels", "+test=ahb", "+test=backpressure", "+test=resets", "+test=mbist", "+test=noise", "+test=markers", "+test=votes"]
+    "plusargs": ["+test=full", "+test=virus", "+test=numerology", "+test=labels", "+test=ahb", "+test=backpressure", "+test=resets", "+test=bus_release +start=running", "+test=mbist", "+test=noise", "+test=markers", "+test=votes"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rgm_model.py",

@@ -3,7 +3,7 @@ import bisect
 import float20
 import gold
 
-N_CAND = 2
+N_CAND = 4
 TAG_LAT = 16
 FIND_MAX = 6
 FIND_MAX_AFTER_CUT = FIND_MAX - 1
@@ -15,8 +15,18 @@ LABEL9_OVF = 0x1FF
 REC_LIMIT = 8192
 REF_MIN_SLOT = 1024
 SYMBOLS = 14
-# interface specification, section Clocks and resets: rst_n releases through a two-flop synchroniser
-RELEASE_CYCLES = 2
+# interface specification, section Clocks and resets: two synchroniser flip-flops, then the release counter.
+# Edge r is the first edge that samples the pin high; the domain serves edge r + SYNC_STAGES + RELEASE_CYCLES.
+SYNC_STAGES = 2
+SMP_RELEASE_CYCLES = 20
+BUS_RELEASE_CYCLES = 8
+SMP_FIRST_EDGE = SYNC_STAGES + SMP_RELEASE_CYCLES
+BUS_FIRST_EDGE = SYNC_STAGES + BUS_RELEASE_CYCLES
+RESET_MIN_PULSE_PS = 170
+SMP_PERIOD_NS = 8.138
+BUS_PERIOD_NS = 20.0
+# hclk period in clk_smp cycles
+HCLK = BUS_PERIOD_NS / SMP_PERIOD_NS
 
 KIND_USER = 0
 KIND_MAP = 1
@@ -28,6 +38,46 @@ ARMED = 1
 PROBATION = 2
 
 ERROR = "ERROR"
+OKAY = "OKAY"
+EITHER = "EITHER"
+
+# AHB TRANSFERS AROUND A RESET
+# interface specification, section Clocks and resets, tables AHB transfers around a reset and Wait states:
+# the most cycles with hreadyout low of a crossing read sampled at r + 10 or later, served or ended by ERROR
+CROSSING_READS = ("status", "grid", "record")
+SERVED_LOW = {"status": 7, "grid": 9, "record": 14}
+ERROR_LOW = {"status": 10, "grid": 12, "record": 17}
+
+
+def commit_hold(k):
+    """Wait states of a COMMIT with bit 0 set sampled at hclk edge r + k, the sample domain running."""
+    return max(1, BUS_FIRST_EDGE - k)
+
+
+def after_hreset(kind, k, bit0=1, answer=OKAY):
+    """(answer, least, most cycles with hreadyout low) of the first transfer after hresetn, sampled at hclk
+    edge r + k, with the sample domain running and no commit in flight. answer is what the sample domain gives a
+    crossing read: OKAY or ERROR."""
+    if k < 1:
+        raise ModelError("no address phase is sampled at edge r + %d" % k)
+    if k == 1:
+        return ERROR, 1, 1
+    if kind == "commit":
+        if not bit0:
+            return OKAY, 1, 1
+        return OKAY, commit_hold(k), commit_hold(k)
+    if kind in CROSSING_READS:
+        hold = max(0, BUS_FIRST_EDGE - k)
+        if answer == ERROR:
+            return ERROR, hold + 1, hold + ERROR_LOW[kind]
+        return OKAY, hold + 1, hold + SERVED_LOW[kind]
+    return OKAY, 0, 0
+
+
+def either_of(first, second):
+    """One expectation for two possible outcomes (answer, least, most)."""
+    answer = first[0] if first[0] == second[0] else EITHER
+    return answer, min(first[1], second[1]), max(first[2], second[2])
 
 # REGISTER MAP
 ID_VALUE = 0x52474D00
@@ -641,6 +691,8 @@ class Block:
         self.delivery = Delivery()
         self.tl = {}
         self.reset_end = 0
+        self.sample_resets = []
+        self.views = []
         self._clear_domain()
         for name in list(STATUS.values()):
             self.tl[name] = Timeline(self._status_value(name))
@@ -655,7 +707,6 @@ class Block:
         self.dropping = False
         self.error_carry = 0
         self.cfg = Config(config_reset(self.n_cand), self.n_cand)
-        self.pending = None
         self.noise = NoiseFloor(self.cfg.nf_start)
         self.counters = {"MARKER_ERRORS": 0, "OVERFLOW_CELLS": 0, "DROPPED_RECORDS": 0, "FIND_ERRORS": 0}
         self.ns = 0
@@ -725,37 +776,63 @@ class Block:
 
     # HOST SIDE EVENTS
 
-    def commit(self, lo, hi, regs):
-        """A commit whose bank reaches the sample domain somewhere in [lo, hi]."""
-        self.commits.append({"lo": lo, "hi": hi, "regs": dict(regs), "uncertain": False})
+    def commit(self, lo, hi, regs, write_lo=None, write_hi=None, maybe=False):
+        """A commit whose bank reaches the sample domain somewhere in [lo, hi], written in [write_lo, write_hi];
+        maybe: it may also have been refused."""
+        commit = {"lo": lo, "hi": hi, "regs": dict(regs), "write_lo": lo if write_lo is None else write_lo,
+                  "write_hi": hi if write_hi is None else write_hi, "discard": None, "maybe": maybe}
+        # a commit given after a reset in generation order can still be written before that reset's release
+        for fall, seen_lo, seen_hi in self.sample_resets:
+            if not self._survives(commit, fall, seen_lo, seen_hi):
+                return
+        self.commits.append(commit)
+
+    @staticmethod
+    def _survives(commit, fall, seen_lo, seen_hi):
+        """Whether a commit outlives an rst_n pulse that falls at fall and reaches hclk as released in [seen_lo, seen_hi]."""
+        if commit["write_lo"] > seen_hi:
+            return True
+        if commit["write_hi"] < seen_lo:
+            # the sample domain loses it, or the hclk side sends nothing; a write that may have had no effect leaves
+            # the load bit staged
+            if commit["regs"][REG_SLOT_SET] & 0x100 and commit["write_hi"] >= fall:
+                raise ModelError("COMMIT with the SLOT_SET load bit written in %d..%d, after the rst_n pulse at %d, may "
+                                 "have no effect and leave the bit staged" % (commit["write_lo"], commit["write_hi"], fall))
+            return False
+        raise ModelError("COMMIT written in %d..%d, when the hclk side may take the sample domain as in reset or running "
+                         "after the pulse at %d" % (commit["write_lo"], commit["write_hi"], fall))
 
     def hreset(self, lo, hi):
-        """hresetn low somewhere in [lo, hi], after every commit given so far in AHB order."""
-        # a commit not yet applied may or may not survive the crossing clear
+        """hresetn falls somewhere in [lo, hi], after every commit given so far in AHB order."""
+        # interface specification, section Clocks and resets: a commit that the sample side has not yet applied
+        # is discarded once bus_running falls, within three clk_smp edges
         for commit in self.commits:
-            if commit["lo"] <= hi:
-                commit["uncertain"] = True
+            if commit["discard"] is None:
+                commit["discard"] = (lo, hi + 4)
 
     def _take_commit(self, t):
         arrived = []
         rest = []
         for commit in self.commits:
+            discard = commit["discard"]
+            if discard is not None and discard[1] < t - 4:
+                continue
+            if discard is not None and discard[0] <= t + 8:
+                raise ModelError("hresetn in %d..%d meets the slot marker at %d that may apply a commit"
+                                 % (discard[0], discard[1], t))
             if commit["lo"] - 64 <= t <= commit["hi"] + 64:
                 raise ModelError("commit window %d..%d meets the slot marker at %d" % (commit["lo"], commit["hi"], t))
             if commit["hi"] + 64 < t:
+                if commit["maybe"]:
+                    raise ModelError("a COMMIT sent in %.1f..%.1f or refused meets the slot marker at %d"
+                                     % (commit["write_lo"], commit["write_hi"], t))
                 arrived.append(commit)
             else:
                 rest.append(commit)
         self.commits = rest
-        if arrived:
-            self.pending = arrived[-1]
-        if self.pending is None:
+        if not arrived:
             return None
-        if self.pending["uncertain"]:
-            raise ModelError("commit cut by hresetn is the last one before the slot marker at %d" % t)
-        regs = self.pending["regs"]
-        self.pending = None
-        return regs
+        return arrived[-1]["regs"]
 
     def ready_mode(self, t, mode):
         self._advance(t)
@@ -763,22 +840,42 @@ class Block:
 
     # RESET
 
-    def reset(self, t, length):
-        """rst_n low for length cycles from t."""
+    def reset(self, t, length, edges=None):
+        """rst_n falls before the edge of cycle t and is first sampled high at cycle t + length, edge r.
+        edges: stream times of the fall and of hclk edges f + 1 and h + 1, where the run knows them."""
         self._advance(t)
-        for commit in self.commits:
-            if commit["lo"] - 64 <= t + length and t <= commit["hi"] + 64:
-                raise ModelError("commit window meets the rst_n pulse at %d" % t)
-        self.commits = [commit for commit in self.commits if commit["lo"] > t]
+        edge_r = t + length
+        released = edge_r + SMP_FIRST_EDGE - 1
+        # the hclk side takes the sample domain as running 2 or 3 hclk edges after its release, and only then
+        # does a COMMIT write send the bank
+        seen_lo = released + HCLK
+        seen_hi = released + 3 * HCLK + 2
+        # the hclk side's view by hclk edge: running up to f + 2, in reset from f + 4 to h + 2, running from
+        # h + 4; the sample domain leaves reset at stream time edge_r + SMP_FIRST_EDGE
+        # (the pin falls in stream time [t, t + 1))
+        view = {"fall": t, "released": edge_r + SMP_FIRST_EDGE, "exact": edges is not None}
+        view["reset_until"] = view["released"] + 2 * HCLK
+        view["run_from"] = view["released"] + 4 * HCLK
+        if edges is None:
+            view["run_until"] = t + 2 * HCLK
+            view["reset_from"] = t + 1 + 4 * HCLK
+        else:
+            view["fall"], f1, h1 = edges
+            view["run_until"] = f1 + HCLK
+            view["reset_from"] = f1 + 3 * HCLK
+            view["reset_until"] = h1 + HCLK
+            view["run_from"] = h1 + 3 * HCLK
+            seen_lo = seen_hi = h1 + 2 * HCLK
+        self.views.append(view)
+        self.commits = [commit for commit in self.commits if self._survives(commit, t, seen_lo, seen_hi)]
+        self.sample_resets.append((t, seen_lo, seen_hi))
         self.tags.append(("X",))
         self.recs.append(None)
         self._clear_domain()
         self.tl["sreset"].set(t, t + 16, True)
         self._publish(t, t + 16)
-        self.now = t + length
-        # rst_n is first sampled high at cycle t + length; the domain takes inputs RELEASE_CYCLES later
-        self.reset_end = t + length + RELEASE_CYCLES
-        self.tl["sreset"].set(t + length, t + length + 40, False)
+        self.reset_end = edge_r + SMP_FIRST_EDGE
+        self.tl["sreset"].set(released, released + 40, False)
 
     # STREAM
 
@@ -854,7 +951,8 @@ class Block:
         cfg = slot.cfg
         slot.dmrs = 1 if sym in (cfg.dmrs0, cfg.dmrs1) else 0
         slot.correlators = None
-        if slot.dmrs and slot.refs is not None:
+        # interface specification, section Best candidate: a DMRS symbol after a cut one is not ready
+        if slot.dmrs and slot.refs is not None and not after_cut:
             ns_ref, nids, l0, l1 = slot.refs
             l = l0 if sym == cfg.dmrs0 else l1
             slot.correlators = [gold.reference(nid, ns_ref, l) for nid in nids]
@@ -1047,12 +1145,72 @@ class Block:
             self.tracker.clear()
         self._publish(t, t + 16)
 
+    # HCLK SIDE'S VIEW OF THE SAMPLE DOMAIN
+
+    def hclk_view(self, lo, hi):
+        """States, 'running' and 'reset', that the hclk side may take the sample domain in at an hclk edge in
+        [lo, hi]."""
+        eps = 1e-6
+        states = set()
+        for view in self.views:
+            if hi <= view["run_until"] + eps or lo >= view["run_from"] - eps:
+                continue
+            if lo <= view["run_until"] + eps or hi >= view["run_from"] - eps:
+                states.add("running")
+            if hi >= view["reset_from"] - eps and lo <= view["reset_until"] + eps:
+                states.add("reset")
+            if lo < view["reset_from"] - eps or hi > view["reset_until"] + eps:
+                states.update(("running", "reset"))
+        return states or {"running"}
+
+    def sample_in_reset(self, t):
+        return any(view["fall"] <= t < view["released"] for view in self.views)
+
+    def refused_in_wait(self, edges, first_low, sent):
+        """(answer, least, most cycles with hreadyout low) of a crossing access that waits at the hclk edges at
+        stream times edges and is sent at the last of them: ERROR at the first edge at which the hclk side takes
+        the sample domain as in reset, with first_low cycles low for a refusal at the first edge; sent: its
+        outcome once sent."""
+        outcomes = []
+        for index, edge in enumerate(edges):
+            view = self.hclk_view(edge, edge)
+            if "reset" in view:
+                outcomes.append((ERROR, first_low + index, first_low + index))
+            if "running" not in view:
+                break
+        else:
+            outcomes.append(sent)
+        result = outcomes[0]
+        for outcome in outcomes[1:]:
+            result = either_of(result, outcome)
+        return result
+
+    def read_across_reset(self, kind, edge, answer):
+        """(answer, least, most cycles with hreadyout low) of a crossing read sampled at the hclk edge at stream
+        time edge, around rst_n pulses; answer is what a running sample domain gives (a word or ERROR)."""
+        for view in self.views:
+            if edge < view["fall"] < edge + (ERROR_LOW[kind] + 2) * HCLK:
+                raise ModelError("rst_n falls at %.1f during the read sampled at %.1f" % (view["fall"], edge))
+        # a read sent while the sample domain is in reset is answered by the reset: ERROR
+        if answer == ERROR or self.sample_in_reset(edge):
+            sent = (ERROR, 1, ERROR_LOW[kind])
+        else:
+            sent = (answer, 1, SERVED_LOW[kind])
+        return self.refused_in_wait([edge], 1, sent)
+
+    def commit_across_reset(self, send):
+        """(answer, least, most cycles with hreadyout low) of a COMMIT with bit 0 set that ends its first wait
+        state at the hclk edge at stream time send, no commit in flight: refused at that edge when the hclk side
+        takes the sample domain as in reset."""
+        return self.refused_in_wait([send], 2, (OKAY, 1, 1))
+
     # AHB-VISIBLE STATE
 
-    def read_outcomes(self, addr, lo, hi):
-        """Possible answers of a status, grid or record read sampled in [lo, hi]: ERROR or a 32-bit word."""
+    def read_outcomes(self, addr, lo, hi, reset=True):
+        """Possible answers of a status, grid or record read sampled in [lo, hi]: ERROR or a 32-bit word; without
+        reset, those of a running sample domain."""
         outcomes = set()
-        if True in self.tl["sreset"].possible(lo, hi):
+        if reset and True in self.tl["sreset"].possible(lo, hi):
             outcomes.add(ERROR)
         kind = address_kind(addr, self.n_cand)
         if kind == "status":

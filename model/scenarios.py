@@ -1,5 +1,7 @@
 import gold
 import rgm_model as rm
+from pulses import (CROSS_MARGIN_PS, DRIVE_SKEW_PS, EDGE_MARGIN_PS, HCLK_PERIOD_PS, SMP_PERIOD_PS, clear_phase,
+                    hclk_edge_after, hclk_edge_ps, hclk_edge_time, pulse_edges, stream_ps)
 
 NIDS = (17, 421, 752, 999)
 NID_UNKNOWN = 613
@@ -16,6 +18,19 @@ SHORT_SLOT_GAP = 25
 MARK_AT = 200
 RESET_CYCLES = 24
 HRESET_CYCLES = 8
+# reset pulses from the flip-flops' minimum width to 8 hclk cycles, the minimum reset of release 1.0
+PULSE_LENGTHS_PS = (170, 450, 1200, 3000, 5500, 8000, 11000, 20000, 33000, 60000, 100000, 160000)
+# offsets of a reset, in clk_smp cycles, over a transfer between the clocks and a little past its end
+TRANSFER_OFFSETS = 40
+# transfers at hclk edges r + k after hresetn, and f + k and h + k around rst_n
+RELEASE_EDGES = range(1, 13)
+SAMPLE_EDGES = range(1, 7)
+RELEASE_KINDS = ("config", "id", "status", "grid", "record", "commit clear", "commit")
+# both resets: crossing accesses at r + 2 to r + 9, and the edge r + n from which the hclk side takes the sample
+# domain as running again (h + 4) in the set where it does so before r + 10
+CROSSING_KINDS = ("status", "grid", "record", "commit")
+HELD_EDGES = range(2, 10)
+SAMPLE_BACK_EDGE = 7
 
 SIGMA = 400
 FULL_SCALE = 32767
@@ -951,7 +966,7 @@ def run_resets(run):
 
     # rst_n, then a slot marker one cycle before the sample domain takes inputs: the whole slot is ignored
     run.reset(reset_cycles)
-    run.idle(rm.RELEASE_CYCLES - 1)
+    run.idle(rm.SMP_FIRST_EDGE - 1)
     ignored = len(run.block.tags)
     emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
     require(len(run.block.tags) == ignored, "a slot marker before the reset ends starts no slot")
@@ -963,13 +978,560 @@ def run_resets(run):
             recommit(carrier.ns + 1)
 
     run.reset(reset_cycles)
-    run.idle(rm.RELEASE_CYCLES)
+    run.idle(rm.SMP_FIRST_EDGE)
     served = len(run.block.tags)
     emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=first_after_reset)
     require(len(run.block.tags) == served + 14 * nprb, "a slot marker in the first cycle after the reset is served")
     emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
     run.end()
     require(sum(1 for t in run.block.tags if t[0] == "X") == 7, "seven resets of the sample domain")
+
+
+# SHORT RESETS
+
+
+def sample_pulse(run, length_ps):
+    """rst_n pulse at a random phase of clk_smp; returns the cycle of edge r."""
+    return run.pulse_reset(clear_phase(run.rng, SMP_PERIOD_PS, length_ps), length_ps)
+
+
+def bus_pulse(run, length_ps, low_ps=0, high_ps=HCLK_PERIOD_PS, resume=rm.BUS_FIRST_EDGE, victim=None):
+    """hresetn pulse from the AHB thread at a random phase of hclk within [low_ps, high_ps) of its line."""
+    delay = clear_phase(run.rng, HCLK_PERIOD_PS, length_ps, low_ps, high_ps)
+    return run.ahb.pulse(delay, length_ps, resume, victim)
+
+
+def random_length(run, longest=SMP_PERIOD_PS):
+    return run.rng.randrange(rm.RESET_MIN_PULSE_PS, longest)
+
+
+def pulse_inside(run, low_ps, high_ps, longest=SMP_PERIOD_PS):
+    """(delay, length) of an rst_n pulse that falls in [low_ps, high_ps) after its line, clear of clk_smp's edges."""
+    while True:
+        length = random_length(run, longest)
+        delay = run.rng.randrange(low_ps, high_ps)
+        try:
+            pulse_edges(delay, length, SMP_PERIOD_PS)
+        except rm.ModelError:
+            continue
+        return delay, length
+
+
+def short_resets_cases(run):
+    """Pulses of any length on each pin from a running start, and the first accesses after each."""
+    nprb = 4
+    cycles = short_cycles(nprb, GAP30)
+    # the slot timer never counts a missed marker in the long idle stretches below
+    config = regs(nprb30=nprb, slot_len=0x1FFFF)
+    ahb = run.ahb
+    block = run.block
+    carrier = Carrier(ns=0)
+    users = [User.rect(range(0, 2), range(14), NIDS[0], 3000), User.rect(range(3, 4), range(1, 13), NIDS[1], 3500)]
+
+    def commit_config(ns):
+        ahb.configure(config)
+        ahb.write(rm.REG_SLOT_SET, 0x100 | ns)
+        ahb.commit()
+
+    def resync(delay=64):
+        run.idle(delay)
+        marker = run.marker()
+        ahb.wait(marker)
+        return marker
+
+    def watch(sym, marker):
+        ahb.wait(marker)
+        read_status(run, "SLOT", "FLOOR")
+
+    def quiet(margin=200):
+        # until the AHB thread has surely finished, and a commit among its lines has arrived
+        run.idle(int(ahb.hi) + margin - run.t)
+
+    # POWER-ON FROM THE START STATE
+    # with +start=running both pins start high on the start state of every flip-flop; the first resets are pulses
+    # shorter than a clk_smp cycle, hresetn falling while rst_n is low, both before the first clock edges
+    run.start_running()
+    run.ready(0)
+    run.pulse_hreset(run.rng.randrange(0, 1000), random_length(run, 2500))
+    while True:
+        length = random_length(run, 1500)
+        delay = run.rng.randrange(0, 2600 - length)
+        try:
+            pulse_edges(delay, length, SMP_PERIOD_PS, run.line_skew_ps())
+        except rm.ModelError:
+            continue
+        break
+    edge_r = run.pulse_reset(delay, length)
+    require(edge_r == 0, "the first rst_n pulse rises before the first clk_smp edge")
+    run.idle(edge_r + 64 - run.t)
+    resync(0)
+    ahb.read(rm.REG_ID)
+    for addr in (rm.REG_NPRB, rm.REG_THR, rm.REG_SLOT_LEN):
+        ahb.read(addr)
+    read_status(run, "SLOT", "FLOOR", "MARKER_ERRORS", "BANK0", "BANK1")
+    commit_config(carrier.ns)
+    run.idle(2400)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+
+    # EACH RESET ALONE IN MID-TRAFFIC, PULSE LENGTHS FROM 170 PS TO 160 NS
+    # rst_n inside a symbol of a slot: the slot is abandoned and the block waits for a slot marker under the
+    # reset configuration, until the host commits again
+    for length in PULSE_LENGTHS_PS:
+        sym = run.rng.randrange(1, 13)
+        at = run.rng.randrange(1, 12 * nprb)
+        emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch, symbols=sym + 1,
+                  interrupt=(sym, at, lambda length=length: sample_pulse(run, length)))
+        resync()
+        read_status(run, "SLOT", "BANK0", "BANK1", "MARKER_ERRORS")
+        commit_config(carrier.ns)
+        quiet()
+
+    # hresetn in the data phase of a status read in a symbol gap, and the hclk registers back at their reset values
+    lengths = list(PULSE_LENGTHS_PS)
+
+    def host_pulses(sym, marker):
+        ahb.wait(marker)
+        if lengths and 0 < sym < 13:
+            length = lengths.pop(0)
+            bus_pulse(run, length, 0, 12 * HCLK_PERIOD_PS, victim=lambda: read_status(run, "FLOOR"))
+            ahb.read(rm.REG_NPRB)
+            read_status(run, "SLOT", "BANK0")
+
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=host_pulses)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=host_pulses)
+    require(not lengths, "an hresetn pulse of each length")
+    ahb.configure(config)
+
+    # FIRST ACCESS AFTER EACH RESET
+    # clk_smp: a slot marker at edge r + 21 is ignored, one at r + 22 starts a slot whose first PRB gives a tag;
+    # hclk: a transfer at edge r + 9 is not served, one at r + 10 is
+    for length in (170, 2500, 9000, 60000, 160000):
+        edge_r = sample_pulse(run, length)
+        run.idle(edge_r + rm.SMP_FIRST_EDGE - 1 - run.t)
+        ignored = len(block.tags)
+        run.symbol([random_sample(run) for _ in range(12)], 3)
+        require(len(block.tags) == ignored, "a slot marker at edge r + 21 is ignored")
+        run.idle(200)
+        edge_r = sample_pulse(run, length)
+        run.idle(edge_r + rm.SMP_FIRST_EDGE - run.t)
+        run.symbol([random_sample(run) for _ in range(12)], 3)
+        require(len(block.tags) == ignored + 2, "a slot marker at edge r + 22 starts a slot")
+        run.idle(200)
+    resync(100)
+    for length in (170, 4000, 13000, 45000, 160000):
+        bus_pulse(run, length, resume=rm.BUS_FIRST_EDGE - 1)
+        ahb.write(rm.REG_NID0, 0x1234)
+        ahb.read(rm.REG_NID0)
+        bus_pulse(run, length)
+        ahb.write(rm.REG_NID0, 0x5678)
+        ahb.read(rm.REG_NID0)
+        bus_pulse(run, length, resume=rm.BUS_FIRST_EDGE - 1)
+        ahb.read(rm.REG_ID)
+        bus_pulse(run, length)
+        ahb.read(rm.REG_ID)
+        bus_pulse(run, length)
+        read_status(run, "FLOOR")
+    quiet()
+    resync()
+    commit_config(carrier.ns)
+    quiet()
+
+    # BOTH RESETS IN MID-TRAFFIC, OVERLAPPING IN EACH ORDER
+    # both pins fall together; rst_n first and hresetn while it is low; hresetn first and rst_n while it is low;
+    # hresetn inside the stretched sample reset after rst_n has risen. The hresetn line comes first, so that
+    # both lines start in the same cycle.
+    cases = []
+    for length in (300, 5000, 40000, 160000):
+        cases += [("together", length), ("sample first", length), ("host first", length), ("host in stretch", length)]
+    for order, length in cases:
+        sym = run.rng.randrange(1, 13)
+        at = run.rng.randrange(1, 12 * nprb)
+
+        def both(order=order, length=length):
+            other = random_length(run, max(length, rm.RESET_MIN_PULSE_PS + 1))
+            if order == "together":
+                delay = clear_phase(run.rng, SMP_PERIOD_PS, length)
+                run.pulse_hreset(delay, length)
+                run.pulse_reset(delay, length)
+            elif order == "sample first":
+                delay = clear_phase(run.rng, SMP_PERIOD_PS, length)
+                run.pulse_hreset(delay + length // 2, other)
+                run.pulse_reset(delay, length)
+            elif order == "host first":
+                run.pulse_hreset(0, length)
+                run.pulse_reset(*pulse_inside(run, 1, length, max(length, rm.RESET_MIN_PULSE_PS + 1)))
+            else:
+                edge_r = sample_pulse(run, length)
+                run.idle(edge_r + 8 - run.t)
+                run.pulse_hreset(run.rng.randrange(0, SMP_PERIOD_PS), other)
+
+        emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch, symbols=sym + 1, interrupt=(sym, at, both))
+        resync()
+        ahb.read(rm.REG_ID)
+        ahb.read(rm.REG_NPRB)
+        read_status(run, "SLOT", "BANK0", "BANK1")
+        commit_config(carrier.ns)
+        quiet()
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+
+    # HRESETN IN EACH CYCLE OF A TRANSFER BETWEEN THE CLOCKS
+    # bank and half of the last slot readable, records gone; the pulse falls from the victim's address phase to
+    # past its answer in steps of a clk_smp period; a read of another address checks that the crossing is clean
+    run.idle(rm.REC_LIMIT + 400)
+    resync()
+    bank = block.par ^ 1
+    grid = block.grids[block.parity_seq[bank]]
+    occupied = [i for i in range(14 * rm.GRID_STRIDE) if grid[i] >> 31]
+    empty = [i for i in range(14 * rm.GRID_STRIDE) if not grid[i] >> 31][:TRANSFER_OFFSETS]
+    labels = sorted(slot_records(run, block.parity_seq[bank]))
+    require(len(occupied) >= TRANSFER_OFFSETS and len(labels) >= 2, "an occupied slot in the readable bank")
+    base_grid = 0x8000 | (bank << 14)
+    base_record = 0x2000 | (bank << 12)
+    victims = [("status", lambda j: ahb.read(status_addr("FLOOR")), lambda j: ahb.read(status_addr("SLOT"))),
+               ("grid", lambda j: ahb.read(base_grid | (occupied[j] << 2)), lambda j: ahb.read(base_grid | (empty[j] << 2))),
+               ("record", lambda j: ahb.read(base_record | ((labels[0] & 0xFF) << 4)),
+                lambda j: ahb.read(base_record | ((labels[1] & 0xFF) << 4) | 0x8))]
+    for name, victim, check in victims:
+        for j in range(TRANSFER_OFFSETS):
+            bus_pulse(run, random_length(run, 3 * SMP_PERIOD_PS), j * SMP_PERIOD_PS, (j + 1) * SMP_PERIOD_PS,
+                      victim=lambda j=j: victim(j))
+            check(j)
+        resync(int(ahb.hi) + 100 - run.t)
+    # COMMIT: each cut commit is discarded, so the next slot marker keeps counting from the last slot
+    expected_ns = (block.ns + 1) % 20
+    for j in range(TRANSFER_OFFSETS):
+        ahb.write(rm.REG_SLOT_SET, 0x100 | ((expected_ns + 1 + j % 18) % 20))
+        bus_pulse(run, random_length(run, 3 * SMP_PERIOD_PS), j * SMP_PERIOD_PS, (j + 1) * SMP_PERIOD_PS, victim=ahb.commit)
+        ahb.read(rm.REG_SLOT_SET)
+    run.idle(int(ahb.hi) + 400 - run.t)
+    ahb.configure(config)
+    emit_slot(run, carrier, nprb, users, cycles=cycles, on_symbol=watch)
+    require(block.slot_meta[block.seq]["ns"] == expected_ns, "every commit cut by hresetn is discarded")
+
+    # RST_N IN EACH CYCLE OF A TRANSFER BETWEEN THE CLOCKS
+    # the block runs under its reset configuration from here; a slot of two PRBs, ended by the next slot marker,
+    # fills a bank; the pulse falls from the victim's start to past its answer, one clk_smp cycle further each time
+    edge_r = sample_pulse(run, random_length(run))
+    run.idle(edge_r + 200 - run.t)
+    reset_config = rm.config_reset(block.n_cand)
+
+    def two_prbs():
+        run.symbol([random_sample(run) for _ in range(24)], 3)
+
+    for name in ("status", "grid", "record", "commit"):
+        if name == "commit":
+            # the staged bank differs from the reset configuration in ENERGY_SHIFT, which scales every tag's energy
+            thr = dict(reset_config)
+            thr[rm.REG_THR] = 0x40 | (0x30 << 8) | (20 << 16)
+            ahb.configure(thr)
+            quiet()
+        for j in range(TRANSFER_OFFSETS):
+            if name in ("grid", "record"):
+                two_prbs()
+                run.idle(600)
+                two_prbs()
+                run.idle(300)
+            resync(0)
+            if name == "status":
+                read_status(run, "FLOOR")
+            elif name == "grid":
+                ahb.read(0x8000 | ((block.par ^ 1) << 14))
+            elif name == "record":
+                ahb.read(0x2000 | ((block.par ^ 1) << 12))
+            else:
+                ahb.commit()
+            run.idle(j)
+            length = random_length(run, 2 * SMP_PERIOD_PS)
+            edge_r = sample_pulse(run, length)
+            run.idle(edge_r + rm.SMP_FIRST_EDGE + 60 - run.t)
+            resync(0)
+            read_status(run, "FLOOR")
+            if name == "commit":
+                # the first slot after the reset takes the reset configuration: the lost commit would scale energies
+                run.idle(200)
+                two_prbs()
+                run.idle(200)
+        resync(int(ahb.hi) + 100 - run.t)
+    require(sum(1 for t in block.tags if t[0] == "X") > 2 * TRANSFER_OFFSETS, "rst_n pulses in every offset")
+
+
+def pulse_length(run, longest=5 * HCLK_PERIOD_PS):
+    """A reset pulse from the flip-flops' minimum width to longest ps, evenly spread in its logarithm."""
+    return int(rm.RESET_MIN_PULSE_PS * (longest / rm.RESET_MIN_PULSE_PS) ** run.rng.random())
+
+
+def sample_pulse_exact(run):
+    """rst_n pulse whose fall and release keep clear of hclk's edges; returns hclk edges f + 1 and h + 1."""
+    while True:
+        length = pulse_length(run)
+        delay = clear_phase(run.rng, SMP_PERIOD_PS, length)
+        first, edge_r = pulse_edges(delay, length, SMP_PERIOD_PS)
+        fall_ps = stream_ps(run.t) + DRIVE_SKEW_PS + delay
+        released_ps = stream_ps(run.t + edge_r + rm.SMP_FIRST_EDGE - 1)
+        if min(hclk_edge_after(fall_ps)[1], hclk_edge_after(released_ps)[1]) >= CROSS_MARGIN_PS:
+            break
+    run.pulse_reset(delay, length)
+    require(run.sample_edges is not None, "an rst_n pulse at known hclk edges")
+    return run.sample_edges
+
+
+def overlapping_pulses(run, after, resume, back, longest=12 * HCLK_PERIOD_PS):
+    """rst_n from the stream and hresetn from the AHB thread, low together, such that the hclk side takes the
+    sample domain as in reset at edges r to r + back - 2 and as running from r + back; the AHB thread's next
+    transfer comes at r + resume. Both pins and the sample domain's release keep clear of hclk's edges. Returns
+    hclk edges r and h + 1."""
+    rng = run.rng
+    ahb = run.ahb
+    line_ps = stream_ps(run.t) + run.line_skew_ps()
+    start = max(hclk_edge_after(stream_ps(max(after, ahb.hi + 2)))[0] + 1, hclk_edge_after(line_ps)[0] + 4)
+    while True:
+        edge = start + rng.randrange(3)
+        length_h = pulse_length(run, longest)
+        delay_h = clear_phase(rng, HCLK_PERIOD_PS, length_h)
+        fall_h = hclk_edge_ps(edge - 1) + DRIVE_SKEW_PS + delay_h
+        edge_r = edge - 1 + pulse_edges(delay_h, length_h, HCLK_PERIOD_PS)[1]
+        h1 = edge_r + back - 3
+
+        # the sample domain leaves reset after its own edge r + 21, which falls just before hclk edge h + 1
+        low = (hclk_edge_ps(h1 - 1) + CROSS_MARGIN_PS) / SMP_PERIOD_PS + 0.5
+        high = (hclk_edge_ps(h1) - CROSS_MARGIN_PS) / SMP_PERIOD_PS + 0.5
+        ends = range(int(low) + 1, int(high) + 1)
+        if not ends:
+            continue
+        edge_r_smp = rng.choice(ends) - (rm.SMP_FIRST_EDGE - 1)
+        rise_s = int(stream_ps(edge_r_smp - 1)) + rng.randrange(EDGE_MARGIN_PS, SMP_PERIOD_PS - EDGE_MARGIN_PS)
+
+        # rst_n falls at f + 1 = r - 3 or earlier, so that the hclk side takes it as in reset from r (f + 4) on
+        fall_lo = max(int(line_ps), fall_h - 3 * HCLK_PERIOD_PS)
+        fall_hi = min(hclk_edge_ps(edge_r - 3) - CROSS_MARGIN_PS, rise_s - rm.RESET_MIN_PULSE_PS)
+        if fall_hi <= fall_lo or rise_s <= fall_h:
+            continue
+        fall_s = rng.randrange(fall_lo, fall_hi)
+        f1, fall_margin = hclk_edge_after(fall_s)
+        try:
+            sample_r = pulse_edges(fall_s - int(line_ps), rise_s - fall_s, SMP_PERIOD_PS, run.line_skew_ps())[1]
+        except rm.ModelError:
+            continue
+        if fall_margin >= CROSS_MARGIN_PS and f1 <= edge_r - 3 and run.t + sample_r == edge_r_smp:
+            break
+    run.pulse_reset(fall_s - int(line_ps), rise_s - fall_s)
+    require(run.sample_edges == (f1, h1), "rst_n at hclk edges f + 1 = %d and h + 1 = %d" % (f1, h1))
+    ahb.align(edge)
+    ahb.pulse(delay_h, length_h, resume)
+    require(ahb.pulse_r == edge_r, "edge r of the hresetn pulse")
+    return edge_r, h1
+
+
+def run_bus_release(run):
+    nprb = 4
+    cycles = short_cycles(nprb, GAP30)
+    config = regs(nprb30=nprb, slot_len=0x1FFFF)
+    ahb = run.ahb
+    block = run.block
+    rng = run.rng
+    carrier = Carrier(ns=0)
+    users = [User.rect(range(0, 2), range(14), NIDS[0], 3000), User.rect(range(3, 4), range(1, 13), NIDS[1], 3500)]
+    def free_edge(after):
+        # an edge whose line runs after stream time after, once the AHB thread has surely finished
+        return hclk_edge_after(stream_ps(max(after, ahb.hi + 2)))[0] + 1
+
+    def commit_config():
+        ahb.configure(config)
+        ahb.commit()
+
+    def resync(delay=64):
+        run.idle(delay)
+        marker = run.marker()
+        ahb.wait(marker)
+
+    def addresses(kind):
+        """Candidate addresses of a kind, in random order."""
+        if kind == "status":
+            names = ["SLOT", "BANK0", "BANK1", "FLOOR", "MARKER_ERRORS", "NUM_COUNTS", "DROPPED_RECORDS"]
+            rng.shuffle(names)
+            return [status_addr(name) for name in names]
+        if kind == "grid":
+            banks = [0, 1]
+            rng.shuffle(banks)
+            return [0x8000 | (bank << 14) | (rng.randrange(14 * rm.GRID_STRIDE) << 2) for bank in banks]
+        if kind == "record":
+            out = []
+            for half in (0, 1):
+                seq = block.parity_seq[half]
+                labels = sorted(block.slot_records.get(seq, {})) if seq is not None else []
+                label = rng.choice(labels) if labels else rng.randrange(256)
+                out.append(0x2000 | (half << 12) | ((label & 0xFF) << 4) | (rng.randrange(4) << 2))
+            rng.shuffle(out)
+            return out
+        return [None]
+
+    def transfer(kind, addr):
+        if kind == "config":
+            register = rm.REG_NID0 + 4 * rng.randrange(block.n_cand)
+            ahb.bounded(register, rng.randrange(1, 1 << 16))
+            return ahb.bounded(register)
+        if kind == "id":
+            return ahb.bounded(rm.REG_ID)
+        if kind == "commit clear":
+            return ahb.bounded(rm.REG_COMMIT, rng.choice((0, 2, 0xFFFFFFFE)))
+        if kind == "commit":
+            return ahb.bounded(rm.REG_COMMIT, 1)
+        return ahb.bounded(addr)
+
+    def host_case(kind, k, after):
+        """hresetn from an aligned line at a random phase and length, then the transfer at edge r + k; False where
+        no address of the kind has one answer then."""
+        edge = free_edge(after)
+        length = pulse_length(run)
+        victim = rng.random() < 0.5
+        delay = clear_phase(rng, HCLK_PERIOD_PS, length, 0, (3 if victim else 1) * HCLK_PERIOD_PS)
+        edge_r = edge - 1 + pulse_edges(delay, length, HCLK_PERIOD_PS)[1]
+        addr = None
+        if kind in rm.CROSSING_READS:
+            send = hclk_edge_time(edge_r + max(k, rm.BUS_FIRST_EDGE))
+            for candidate in addresses(kind):
+                answer = ahb.answer_at(candidate, send)
+                if answer is not None and answer != rm.ERROR:
+                    addr = candidate
+                    break
+            if addr is None:
+                return False
+        ahb.align(edge)
+        if victim:
+            victims = [lambda: ahb.read(rm.REG_ID), lambda: ahb.read(status_addr("SLOT"))]
+            ahb.pulse(delay, length, k, victim=rng.choice(victims))
+        else:
+            ahb.pulse(delay, length, k)
+        require(ahb.pulse_r == edge_r, "edge r of an aligned pulse")
+        transfer(kind, addr)
+        return True
+
+    def host_cases_in(start, end, cases):
+        at = start
+        while cases and at < end:
+            for index, (kind, k) in enumerate(cases):
+                if host_case(kind, k, at):
+                    cases.pop(index)
+                    break
+            else:
+                at += 200
+                continue
+            at = ahb.hi + rng.randrange(0, 40)
+
+    # SHORT PULSES FROM THE START STATE
+    # the pulses of any length of release 1.1 come first, from the running start; then hresetn from the AHB
+    # thread at an absolute edge, so that its first transfer comes at a known edge after r
+    short_resets_cases(run)
+    run.idle(int(ahb.hi) + 3000 - run.t)
+    resync(0)
+    ahb.align(free_edge(run.t))
+    ahb.pulse(rng.randrange(200, 1500), random_length(run, 1700), rng.choice(RELEASE_EDGES))
+    transfer("config", None)
+    ahb.bounded(rm.REG_ID)
+    run.idle(200)
+    resync(0)
+    read_status(run, "SLOT", "FLOOR", "BANK0")
+    commit_config()
+    run.idle(2400)
+    emit_slot(run, carrier, nprb, users, cycles=cycles)
+
+    # HRESETN IN MID-TRAFFIC, EACH KIND OF TRANSFER AT EACH EDGE FROM R + 1
+    # the stream of a slot comes first, so that the answers of the crossing reads inside it are known
+    cases = [(kind, k) for k in RELEASE_EDGES for kind in RELEASE_KINDS if kind != "commit"]
+    rng.shuffle(cases)
+    while cases:
+        start_t = run.t
+        emit_slot(run, carrier, nprb, users, cycles=cycles)
+        host_cases_in(start_t, run.t - 300, cases)
+        require(block.slot is None or not block.commits, "no commit in flight across a slot of cases")
+
+    # COMMIT AT EACH EDGE FROM R + 1
+    # after hresetn the staging bank holds its reset values: a COMMIT served at r + 2 or later sends them, so the
+    # next slot runs under the reset configuration (NPRB30 273: every symbol cut); one at r + 1 gets ERROR
+    for k in RELEASE_EDGES:
+        run.idle(int(ahb.hi) + 100 - run.t)
+        gap = run.t
+        run.idle(3000)
+        host_case("commit", k, gap)
+        require(ahb.hi + 400 < run.t, "the COMMIT ends before the slot marker")
+        emit_slot(run, carrier, nprb, users, cycles=cycles)
+        require((block.cfg.nprb30 == 273) == (k > 1), "the COMMIT at r + %d applied exactly when served" % k)
+        if k > 1:
+            run.idle(200)
+            gap = run.t
+            run.idle(3000)
+            ahb.align(free_edge(gap))
+            commit_config()
+            require(ahb.hi + 400 < run.t, "the configuration is back before the slot marker")
+            emit_slot(run, carrier, nprb, users, cycles=cycles)
+            require(block.cfg.nprb30 == nprb, "the traffic configuration is back")
+
+    # RST_N: EACH KIND OF TRANSFER AT EDGES F + 1 AND H + 1 ON
+    # the stream is idle; after rst_n the sample domain holds no slot, so grid and record reads answer ERROR
+    for kind in RELEASE_KINDS:
+        for side in ("f", "h"):
+            for k in SAMPLE_EDGES:
+                # A COMMIT sent at h + 2 is written at h + 3, where the hclk side takes the sample domain either
+                # way: whether it is applied is not specified, so the model cannot give one outcome.
+                if kind == "commit" and side == "h" and k == 2:
+                    continue
+                run.idle(max(0, int(ahb.hi) + 40 - run.t))
+                f1, h1 = sample_pulse_exact(run)
+                edge = (f1 if side == "f" else h1) + k - 1
+                ahb.align(edge)
+                addr = addresses(kind)[0]
+                transfer(kind, addr)
+                run.idle(int(ahb.hi) + 40 - run.t)
+                run.idle(max(0, int(hclk_edge_time(h1 + 8)) - run.t))
+
+    # BOTH RESETS: A CROSSING ACCESS AT EACH EDGE FROM R + 2 TO R + 9
+    # rst_n and hresetn low together, the hclk side taking the sample domain as in reset at edge r. In the first
+    # set it does so through r + 10 (h + 2 at r + 10 to r + 13), so that every access ends with the sample reset's
+    # ERROR; in the second it takes it as running from r + 7, so that the later accesses are held until r + 10
+    # and then sent
+    outcomes = {}
+    for back in (None, SAMPLE_BACK_EDGE):
+        for k in HELD_EDGES:
+            for kind in CROSSING_KINDS:
+                run.idle(max(0, int(ahb.hi) + 40 - run.t))
+                edge_r, h1 = overlapping_pulses(run, run.t, k, back or rng.randrange(12, 16))
+                answer, least, most = transfer(kind, addresses(kind)[0])
+                if back is None:
+                    require(answer == rm.ERROR and least == most, "ERROR at one edge for %s at r + %d" % (kind, k))
+                outcomes.setdefault(back, set()).add(answer if answer in (rm.ERROR, rm.EITHER) else rm.OKAY)
+                run.idle(int(ahb.hi) + 40 - run.t)
+                run.idle(max(0, int(hclk_edge_time(h1 + 8)) - run.t))
+    require(rm.OKAY in outcomes[SAMPLE_BACK_EDGE] and rm.EITHER in outcomes[SAMPLE_BACK_EDGE],
+            "accesses held and served, and one at the edge taken either way, once the sample domain runs again")
+
+    # BACK TO TRAFFIC
+    sample_pulse(run, random_length(run))
+    run.idle(200)
+    resync(0)
+    read_status(run, "SLOT", "BANK0", "BANK1")
+    commit_config()
+    run.idle(2400)
+    for _ in range(2):
+        emit_slot(run, carrier, nprb, users, cycles=cycles,
+                  on_symbol=lambda sym, marker: (ahb.wait(marker), read_status(run, "SLOT")))
+
+    # BACK TO BACK AFTER A COMMIT
+    # a staging write and a second COMMIT right behind a COMMIT wait for its acknowledge, at most 5 wait states
+    run.idle(200)
+    resync(0)
+    timeout = ahb.staging.get(rm.REG_NUM_TIMEOUT, 0x10)
+    ahb.commit()
+    ahb.bounds(0, 5)
+    ahb.write(rm.REG_NUM_TIMEOUT, timeout)
+    ahb.commit()
+    ahb.bounds(1, 5)
+    ahb.commit()
+    ahb.bounds(0, 0)
+    ahb.read(rm.REG_NUM_TIMEOUT)
+    run.idle(400)
+    emit_slot(run, carrier, nprb, users, cycles=cycles)
+    run.end()
 
 
 def run_mbist(run):
@@ -1199,6 +1761,7 @@ RUNS = {
     "noise": run_noise,
     "markers": run_markers,
     "votes": run_votes,
+    "bus_release": run_bus_release,
 }
 
 SEEDS = {name: index + 1 for index, name in enumerate(RUNS)}

@@ -1,6 +1,6 @@
 // Resource-grid and user-allocation mapper: ports, units, reset synchronisers and the tag output pipeline.
 module holyoke_rgm #(
-  parameter int N_CAND = 2
+  parameter int N_CAND = 4
 ) (
   input  logic        clk_smp,
   input  logic        hclk,
@@ -67,6 +67,8 @@ module holyoke_rgm #(
   logic tm_mbist_mode;
   logic smp_rst_n;
   logic bus_rst_n;
+  logic bus_release_n;
+  logic bus_first_cycle;
 
   rgm_tac u_tac (
     .test_mode(test_mode),
@@ -76,18 +78,28 @@ module holyoke_rgm #(
     .tm_mbist_mode(tm_mbist_mode)
   );
 
-  rgm_reset_sync u_smp_reset_sync (
+  // Each domain stays in reset for at least 160 ns, the shortest reset that the other domain's synchroniser
+  // is sure to see, however short the pulse on its pin.
+  rgm_reset_sync #(
+    .RELEASE_CYCLES(20)
+  ) u_smp_reset_sync (
     .clk(clk_smp),
     .arst_n(rst_n),
     .test_mode(tm_test_mode),
-    .rst_n(smp_rst_n)
+    .rst_n(smp_rst_n),
+    .release_n(),
+    .first_cycle()
   );
 
-  rgm_reset_sync u_bus_reset_sync (
+  rgm_reset_sync #(
+    .RELEASE_CYCLES(8)
+  ) u_bus_reset_sync (
     .clk(hclk),
     .arst_n(hresetn),
     .test_mode(tm_test_mode),
-    .rst_n(bus_rst_n)
+    .rst_n(bus_rst_n),
+    .release_n(bus_release_n),
+    .first_cycle(bus_first_cycle)
   );
 
   // Scan chains are stitched after placement; scan_in stays open in the RTL (Holyoke-RGM interface specification, Ports).
@@ -497,7 +509,9 @@ module holyoke_rgm #(
     .N_CAND(N_CAND)
   ) u_ahb (
     .hclk(hclk),
-    .h_rst_n(bus_rst_n),
+    .h_rst_n(bus_release_n),
+    .h_link_rst_n(bus_rst_n),
+    .h_first_cycle(bus_first_cycle),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -509,12 +523,10 @@ module holyoke_rgm #(
     .hready(hready),
     .hwdata(hwdata),
     .hrdata(hrdata),
-    .hreadyout(hreadyout),
-    .hresp(hresp),
+    .hready_out(hreadyout),
+    .hresp_out(hresp),
     .clk(clk_smp),
     .rst_n(smp_rst_n),
-    .rst_n_pin(rst_n),
-    .hresetn_pin(hresetn),
     .fe_slot_start(fe_slot_start),
     .slot_ns(slot_ns),
     .geom_mu(geom_mu),

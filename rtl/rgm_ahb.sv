@@ -4,6 +4,8 @@ module rgm_ahb #(
 ) (
   input  logic                  hclk,
   input  logic                  h_rst_n,
+  input  logic                  h_link_rst_n,
+  input  logic                  h_first_cycle,
   input  logic                  hsel,
   input  logic [15:0]           haddr,
   input  logic [1:0]            htrans,
@@ -15,13 +17,11 @@ module rgm_ahb #(
   input  logic                  hready,
   input  logic [31:0]           hwdata,
   output logic [31:0]           hrdata,
-  output logic                  hreadyout,
-  output logic                  hresp,
+  output logic                  hready_out,
+  output logic                  hresp_out,
 
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  rst_n_pin,
-  input  logic                  hresetn_pin,
   input  logic                  fe_slot_start,
   input  logic [5:0]            slot_ns,
   input  logic                  geom_mu,
@@ -169,7 +169,8 @@ module rgm_ahb #(
     BUS_READ_WAIT,
     BUS_READ_TAKE,
     BUS_ERROR_FIRST,
-    BUS_ERROR_SECOND
+    BUS_ERROR_SECOND,
+    BUS_READ_HOLD
   } bus_state_t;
 
   typedef enum logic [1:0] {
@@ -180,6 +181,12 @@ module rgm_ahb #(
   } sample_state_t;
 
   // hclk side
+  logic          hreadyout;
+  logic          hresp;
+  logic          early_transfer;
+  logic          early_error;
+  logic          link_ready;
+  logic          commit_write;
   logic          sample_running;
   logic          commit_ack_synced;
   logic          read_ack_synced;
@@ -250,14 +257,14 @@ module rgm_ahb #(
   rgm_sync u_sample_running_sync (
     .clk(hclk),
     .rst_n(1'b1),
-    .d(rst_n_pin),
+    .d(rst_n),
     .q(sample_running)
   );
 
   rgm_sync u_bus_running_sync (
     .clk(clk),
     .rst_n(1'b1),
-    .d(hresetn_pin),
+    .d(h_link_rst_n),
     .q(bus_running)
   );
 
@@ -279,14 +286,14 @@ module rgm_ahb #(
 
   rgm_sync u_commit_ack_sync (
     .clk(hclk),
-    .rst_n(h_rst_n),
+    .rst_n(h_link_rst_n),
     .d(commit_ack),
     .q(commit_ack_synced)
   );
 
   rgm_sync u_read_ack_sync (
     .clk(hclk),
-    .rst_n(h_rst_n),
+    .rst_n(h_link_rst_n),
     .d(read_ack),
     .q(read_ack_synced)
   );
@@ -329,7 +336,14 @@ module rgm_ahb #(
   // DATA PHASE WRITE
 
   assign write_now = write_pending & hreadyout;
-  assign commit_send = write_now & (write_index == INDEX_COMMIT) & hwdata[0] & sample_running;
+  assign commit_write = hwrite & region_registers & (haddr[7:2] == INDEX_COMMIT);
+
+  // The crossing end leaves reset after the bus side; its reset doubles as its ready flag
+  assign link_ready = h_link_rst_n;
+
+  // A COMMIT is sent from its wait state, where its data is known and a refusal can still end in ERROR
+  assign commit_send = (bus_state == BUS_WRITE_WAIT) & (write_index == INDEX_COMMIT) & hwdata[0] & sample_running & link_ready
+                       & ~commit_busy;
 
   // Staging writes wait while a commit is in flight, and also when one leaves at this edge
   assign write_stall = commit_busy | commit_send;
@@ -436,8 +450,8 @@ module rgm_ahb #(
 
   // COMMIT REQUEST
 
-  always_ff @(posedge hclk or negedge h_rst_n) begin
-    if (!h_rst_n) begin
+  always_ff @(posedge hclk or negedge h_link_rst_n) begin
+    if (!h_link_rst_n) begin
       commit_req <= 1'b0;
       commit_busy <= 1'b0;
       commit_load <= 1'b0;
@@ -459,13 +473,40 @@ module rgm_ahb #(
 
   assign read_done = read_ack_synced == read_req;
 
+  // READ REQUEST
+  // toggled when a crossing read is sent: from idle, or from its hold once the crossing end is out of reset
+
+  always_ff @(posedge hclk or negedge h_link_rst_n) begin
+    if (!h_link_rst_n) begin
+      read_req <= 1'b0;
+    end else if (!sample_running) begin
+      read_req <= 1'b0;
+    end else if ((bus_state == BUS_IDLE || bus_state == BUS_ERROR_SECOND) && transfer && size_ok && crossing_read && link_ready
+                 && !early_error) begin
+      read_req <= ~read_req;
+    end else if (bus_state == BUS_READ_HOLD && link_ready) begin
+      read_req <= ~read_req;
+    end
+  end
+
+  // TRANSFER AT THE FIRST EDGE
+  // A transfer sampled while the bus side is still in reset, at the edge before first_cycle, gets ERROR.
+  // early_transfer has no reset, since it must hold that edge's sample; first_cycle is low in reset.
+
+  always_ff @(posedge hclk) begin
+    early_transfer <= transfer;
+  end
+
+  assign early_error = h_first_cycle & early_transfer;
+  assign hready_out = hreadyout & ~early_error;
+  assign hresp_out = hresp | early_error;
+
   always_ff @(posedge hclk or negedge h_rst_n) begin
     if (!h_rst_n) begin
       bus_state <= BUS_IDLE;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= 32'd0;
-      read_req <= 1'b0;
       request_address <= '0;
       read_error <= 1'b0;
       write_pending <= 1'b0;
@@ -473,9 +514,6 @@ module rgm_ahb #(
     end else begin
       if (write_now) begin
         write_pending <= 1'b0;
-      end
-      if (!sample_running) begin
-        read_req <= 1'b0;
       end
       case (bus_state)
         BUS_IDLE,
@@ -488,7 +526,7 @@ module rgm_ahb #(
             write_pending <= config_write;
             write_index <= haddr[7:2];
             hresp <= 1'b0;
-            if (config_write && write_stall) begin
+            if (commit_write || (config_write && write_stall)) begin
               bus_state <= BUS_WRITE_WAIT;
               hreadyout <= 1'b0;
             end else begin
@@ -500,10 +538,9 @@ module rgm_ahb #(
             hreadyout <= 1'b0;
             hresp <= 1'b1;
           end else if (transfer && crossing_read) begin
-            bus_state <= BUS_READ_WAIT;
+            bus_state <= link_ready ? BUS_READ_WAIT : BUS_READ_HOLD;
             hreadyout <= 1'b0;
             hresp <= 1'b0;
-            read_req <= ~read_req;
             request_address <= haddr[15:2];
           end else if (transfer) begin
             bus_state <= BUS_IDLE;
@@ -517,9 +554,25 @@ module rgm_ahb #(
           end
         end
         BUS_WRITE_WAIT: begin
-          if (!commit_busy) begin
+          if (write_index != INDEX_COMMIT || !hwdata[0]) begin
+            if (!commit_busy) begin
+              bus_state <= BUS_IDLE;
+              hreadyout <= 1'b1;
+            end
+          end else if (!sample_running) begin
+            bus_state <= BUS_ERROR_FIRST;
+            hresp <= 1'b1;
+          end else if (commit_send) begin
             bus_state <= BUS_IDLE;
             hreadyout <= 1'b1;
+          end
+        end
+        BUS_READ_HOLD: begin
+          if (!sample_running) begin
+            bus_state <= BUS_ERROR_FIRST;
+            hresp <= 1'b1;
+          end else if (link_ready) begin
+            bus_state <= BUS_READ_WAIT;
           end
         end
         BUS_READ_WAIT: begin
@@ -548,6 +601,12 @@ module rgm_ahb #(
           hresp <= 1'b0;
         end
       endcase
+      // second cycle of the ERROR for a transfer at the first edge
+      if (early_error) begin
+        bus_state <= BUS_ERROR_SECOND;
+        hreadyout <= 1'b1;
+        hresp <= 1'b1;
+      end
     end
   end
 
@@ -763,7 +822,7 @@ module rgm_ahb #(
           end
         end
       endcase
-      // A read port answers within 16 cycles (131 ns), inside the 8 hclk cycles (160 ns) of the shortest hclk reset,
+      // A read port answers within 16 cycles (131 ns), inside the 9 hclk cycles (180 ns) of the shortest hclk reset,
       // so the answer to a request that an hclk reset abandons arrives while this clear holds
       if (!bus_running) begin
         read_seen <= 1'b0;

@@ -986,12 +986,22 @@ module rgm_clusterer
     end
   end
 
+  // ASSERTION ENABLE
+  // The checks start at the first reset: from power-up until then the flip-flops may hold any state.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // SCHEDULE ASSERTIONS
-  a_cell_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  a_cell_spacing: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(gw_cell_valid && (cell_valid != 3'b000)));
-  a_stats_a_one_use: assert property (@(posedge clk) disable iff (!rst_n)
+  a_stats_a_one_use: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(cell_read && cell_write));
-  a_window_one_read: assert property (@(posedge clk) disable iff (!rst_n)
+  a_window_one_read: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(rec_rd_en && window_busy));
 
 endmodule

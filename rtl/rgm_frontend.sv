@@ -190,6 +190,14 @@ module rgm_frontend #(
   logic [9:0] done_pipe;
   logic       ctx_last_symbol;
   logic       ctx_last_slot;
+  logic       end_early;
+  logic       end_given;
+
+  // A slot marker one idle cycle or none after symbol 13 arrives while the slot's last PRB is
+  // still in done_pipe[1:0]. The slot and symbol ends then go out with the marker's slot start,
+  // as they do after two idle cycles, so that every unit closes the ended slot's half before the
+  // new slot opens the other; the late end from done_pipe[2] is then left out.
+  assign end_early = el_slot & ctx_last_slot & (done_pipe[0] | done_pipe[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,13 +207,19 @@ module rgm_frontend #(
       fe_sym_end <= 1'b0;
       fe_slot_end <= 1'b0;
       done_pipe <= '0;
+      end_given <= 1'b0;
     end else begin
       fe_slot_start <= el_slot;
       fe_prb_start <= accept & prb_first;
       fe_marker_err <= marker_error;
-      fe_sym_end <= symbol_cut | (done_pipe[2] & ctx_last_symbol);
-      fe_slot_end <= slot_cut | (done_pipe[2] & ctx_last_slot);
+      fe_sym_end <= symbol_cut | end_early | (done_pipe[2] & ctx_last_symbol & ~end_given);
+      fe_slot_end <= slot_cut | end_early | (done_pipe[2] & ctx_last_slot & ~end_given);
       done_pipe <= {done_pipe[8:0], accept & prb_last};
+      if (end_early) begin
+        end_given <= 1'b1;
+      end else if (done_pipe[2]) begin
+        end_given <= 1'b0;
+      end
     end
   end
 

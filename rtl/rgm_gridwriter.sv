@@ -635,17 +635,27 @@ module rgm_gridwriter (
     end
   end
 
+  // ASSERTION ENABLE
+  // The checks start at the first reset: from power-up until then the flip-flops may hold any state.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // CONTRACT CHECKS
 
   // PRBs at least 12 edges apart, and none decided before the floor and its threshold are new
-  assert property (@(posedge clk) disable iff (!rst_n) fe_prb_done |-> (prb_stage[5:0] == 6'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) fe_prb_done |-> !(update_go || (update_stage != 7'd0)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) fe_prb_done |-> (prb_stage[5:0] == 6'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) fe_prb_done |-> !(update_go || (update_stage != 7'd0)));
 
   // label at k+9 for an occupied PRB and candidate at k+10 for every PRB
-  assert property (@(posedge clk) disable iff (!rst_n) (prb_stage[4] && gw_occ) |-> lab_label_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) prb_stage[5] |-> fe_cand_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (prb_stage[4] && gw_occ) |-> lab_label_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) prb_stage[5] |-> fe_cand_valid);
 
   // a grid read never meets a cell write in one bank
-  assert property (@(posedge clk) disable iff (!rst_n) !(assemble && grid_rd_en && (grid_rd_bank == prb_bank)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(assemble && grid_rd_en && (grid_rd_bank == prb_bank)));
 
 endmodule

@@ -1057,21 +1057,31 @@ module rgm_labeler
     .bist_all1(bist_all1[1])
   );
 
+  // ASSERTION ENABLE
+  // The checks start at the first reset: from power-up until then the flip-flops may hold any state.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // SCHEDULE ASSERTIONS
   // The PRB schedule keeps the users of each port apart; these fire if it does not.
-  a_port_a_chain_write: assert property (@(posedge clk) disable iff (!rst_n)
+  a_port_a_chain_write: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(chain_a_issue && (flatten_issue || flatten_second_issue)));
-  a_port_a_write_flatten: assert property (@(posedge clk) disable iff (!rst_n)
+  a_port_a_write_flatten: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !((merge_union_issue || merge_symbol_issue) && (flatten_issue || flatten_second_issue)));
-  a_port_b_hop_flatten: assert property (@(posedge clk) disable iff (!rst_n)
+  a_port_b_hop_flatten: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(hop_b_issue && (flatten_write_issue || cluster_take)));
-  a_port_b_flatten_cluster: assert property (@(posedge clk) disable iff (!rst_n)
+  a_port_b_flatten_cluster: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(flatten_write_issue && cluster_take));
-  a_late_free_at_handover: assert property (@(posedge clk) disable iff (!rst_n)
+  a_late_free_at_handover: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(handover && late_valid));
-  a_reads_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_reads_bound: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(late_hop_edge && !late_hit && late_reads >= 3'd6));
-  a_occ_timing: assert property (@(posedge clk) disable iff (!rst_n)
+  a_occ_timing: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(gw_occ_valid && !(late_valid && late_step == STEP_OCC)));
 
 endmodule

@@ -129,6 +129,16 @@ module rgm_numerology (
   logic signed [10:0] mean_signed;
   logic signed [10:0] mean_difference;
   logic signed [10:0] mean_increment;
+  logic [3:0]    end_num_m;
+  logic [3:0]    end_num_k;
+  logic [7:0]    end_share_hi;
+  logic [7:0]    end_share_lo;
+  logic [7:0]    end_occ_tol;
+  logic [7:0]    end_num_timeout;
+  logic          end_override;
+  logic          measuring;
+  logic          clear_owed;
+  logic          clear_now;
 
   // SLOT TIMER
 
@@ -300,6 +310,22 @@ module rgm_numerology (
     end
   end
 
+  // ENDED SLOT'S CONFIGURATION
+  // A slot is counted under its own configuration. At fe_slot_end that is still the active one,
+  // since a marker's configuration applies two edges after fe_slot_start, which never leads
+  // fe_slot_end; the count itself ends some 40 edges later, after any marker.
+  always_ff @(posedge clk) begin
+    if (fe_slot_end) begin
+      end_num_m <= cfg_num_m;
+      end_num_k <= cfg_num_k;
+      end_share_hi <= cfg_share_hi;
+      end_share_lo <= cfg_share_lo;
+      end_occ_tol <= cfg_occ_tol;
+      end_num_timeout <= cfg_num_timeout;
+      end_override <= cfg_override;
+    end
+  end
+
   // TRACKER MEASURES
 
   // The three products SHARE_HI x O, SHARE_LO x O and OCC_TOL x MEAN are made
@@ -307,9 +333,9 @@ module rgm_numerology (
   // has the whole gap before the next slot start.
   always_comb begin
     case (measure_phase)
-      2'd1: product_factor = cfg_share_hi;
-      2'd2: product_factor = cfg_share_lo;
-      default: product_factor = cfg_occ_tol;
+      2'd1: product_factor = end_share_hi;
+      2'd2: product_factor = end_share_lo;
+      default: product_factor = end_occ_tol;
     endcase
     product_operand = (measure_phase == 2'd3) ? mean : num_occ;
   end
@@ -354,7 +380,7 @@ module rgm_numerology (
 
   always_ff @(posedge clk) begin
     if (gw_counts_valid) begin
-      measure_eligible <= !ended_error && !cfg_override;
+      measure_eligible <= !ended_error && !end_override;
     end
     if (gw_counts_valid || measure_ready) begin
       product <= 18'd0;
@@ -370,6 +396,22 @@ module rgm_numerology (
           mean_step <= mean + mean_increment[9:0];
         end
       endcase
+    end
+  end
+
+  // CLEAR AFTER THE COUNT
+  // A return to UNARMED that the next slot's configuration asks for (override, or new IDs or DMRS
+  // positions) waits until the ended slot has been counted, whatever the gap before its marker.
+  assign measuring = fe_slot_end || counts_pending || gw_counts_valid || (measure_phase != 2'd0) || measure_ready;
+  assign clear_now = (cfg_override || cfg_track_clear || clear_owed) && !measuring;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_owed <= 1'b0;
+    end else if (clear_now) begin
+      clear_owed <= 1'b0;
+    end else if (cfg_track_clear) begin
+      clear_owed <= 1'b1;
     end
   end
 
@@ -391,7 +433,7 @@ module rgm_numerology (
         UNARMED: begin
           if (slot_matched) begin
             mean_next = (run_count == 4'd0) ? num_occ : mean_step;
-            if (run_increment >= {1'b0, cfg_num_m}) begin
+            if (run_increment >= {1'b0, end_num_m}) begin
               track_next = ARMED;
               run_next = 4'd0;
             end else begin
@@ -406,7 +448,7 @@ module rgm_numerology (
             mean_next = mean_step;
             run_next = 4'd0;
           end else if (share_low && occ_held) begin
-            if (run_increment >= {1'b0, cfg_num_k}) begin
+            if (run_increment >= {1'b0, end_num_k}) begin
               track_decide = 1'b1;
               track_next = PROBATION;
               run_next = 4'd0;
@@ -421,7 +463,7 @@ module rgm_numerology (
         PROBATION: begin
           if (slot_matched) begin
             mean_next = (run_count == 4'd0) ? num_occ : mean_step;
-            if (run_increment >= {1'b0, cfg_num_m}) begin
+            if (run_increment >= {1'b0, end_num_m}) begin
               track_next = ARMED;
               run_next = 4'd0;
             end else begin
@@ -432,7 +474,7 @@ module rgm_numerology (
           end
           // Arming on the same slot as the timeout wins.
           if (track_next == PROBATION) begin
-            if (timeout_increment >= {1'b0, cfg_num_timeout}) begin
+            if (timeout_increment >= {1'b0, end_num_timeout}) begin
               track_decide = 1'b1;
               track_next = UNARMED;
               run_next = 4'd0;
@@ -449,7 +491,7 @@ module rgm_numerology (
       endcase
     end
 
-    if (cfg_override || cfg_track_clear) begin
+    if (clear_now) begin
       track_next = UNARMED;
       run_next = 4'd0;
       timeout_next = 8'd0;

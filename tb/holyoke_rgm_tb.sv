@@ -10,8 +10,12 @@ module holyoke_rgm_tb;
   localparam int  RECORD_BOUND_CYCLES = 8192;
   localparam real DEFAULT_PERIOD_NS = 8.138;
   localparam real HCLK_PERIOD_NS = 20.0;
-  localparam int  SYNC_RELEASE_CYCLES = 2;
-  localparam int  RESET_MIN_HCLK_CYCLES = 8;
+  localparam int  SYNC_STAGES = 2;
+  localparam int  SMP_RELEASE_CYCLES = 20;
+  localparam int  BUS_RELEASE_CYCLES = 8;
+  localparam int  SMP_FIRST_EDGE = SYNC_STAGES + SMP_RELEASE_CYCLES;   // edge r + 22 is the first that takes inputs
+  localparam int  BUS_FIRST_EDGE = SYNC_STAGES + BUS_RELEASE_CYCLES;   // edge r + 10 is the first that serves a transfer
+  localparam int  RESET_MIN_PULSE_PS = 170;
   localparam int  MBIST_WORDS = 512;
   localparam int  MARCH_OPERATIONS = 10;
 
@@ -32,13 +36,14 @@ module holyoke_rgm_tb;
   localparam int  MBIST_FALL_CYCLES = 16;
   localparam int  MBIST_LIMIT_CYCLES = 16384;
   localparam longint WATCHDOG_MARGIN_CYCLES = longint'(POR_SMP_CYCLES) + longint'(END_LIMIT_CYCLES) + longint'(QUIET_CYCLES);
-  localparam longint RELEASE_BLANK_CYCLES = longint'(SYNC_RELEASE_CYCLES) + longint'(RESET_SETTLE_CYCLES);
+  localparam longint RELEASE_BLANK_CYCLES = longint'(SMP_FIRST_EDGE) + longint'(RESET_SETTLE_CYCLES) - 1;
 
   // AHB-Lite encodings
   localparam logic [1:0]  HTRANS_IDLE = 2'b00;
   localparam logic [1:0]  HTRANS_NONSEQ = 2'b10;
   localparam logic [2:0]  HSIZE_WORD = 3'b010;
   localparam logic [15:0] CONFIG_LAST_ADDRESS = 16'h004C;
+  localparam logic [15:0] COMMIT_ADDRESS = 16'h0008;
   localparam logic [15:0] MBIST_STATUS_ADDRESS = 16'h00A0;
 
   // Expected AHB answers
@@ -166,6 +171,8 @@ module holyoke_rgm_tb;
     logic [15:0]  a1_i;
     logic [15:0]  a1_q;
     int           count;
+    int           delay_ps;
+    int           length_ps;
     int           line;
   } stim_entry_t;
 
@@ -177,6 +184,12 @@ module holyoke_rgm_tb;
     logic [2:0]   size;
     bit           write;
     int           count;
+    int           delay_ps;
+    int           length_ps;
+    int           resume;
+    bit           victim;      // Q: the next line is a transfer that may start before hresetn falls
+    int           low_min;     // T: bounds on the next transfer's cycles with hreadyout low
+    int           low_max;
     int           line;
   } ahb_entry_t;
 
@@ -210,6 +223,18 @@ module holyoke_rgm_tb;
     int           line;
   } prb_end_t;
 
+  // A reset pulse timed in ps from the vector line that asks for it
+  typedef struct {
+    realtime      line_time;
+    longint       line_edge;
+    int           delay_ps;
+    int           length_ps;
+    int           edges;       // edge r counted from line_edge, or -1 where the vectors do not know it
+    int           resume;      // hresetn: edge r + resume takes the next address phase
+    int           line;
+    string        source;
+  } pulse_t;
+
   typedef struct {
     bit           valid;
     bit           write;
@@ -221,6 +246,10 @@ module holyoke_rgm_tb;
     int           count;
     int           line;
     int           waits;
+    int           low;         // cycles with hreadyout low, the first of an ERROR included
+    bit           bounded;
+    int           low_min;
+    int           low_max;
     bit           error_first;
   } ahb_transfer_t;
 
@@ -235,6 +264,7 @@ module holyoke_rgm_tb;
   bit               bench_failed = 0;
   bit               streaming_run = 0;
   bit               ready_held_run = 0;
+  bit               running_start = 0;      // +start=running: no power-on reset, the vectors' first resets act on the start state
 
   stim_entry_t      stim_entries[$];
   ahb_entry_t       ahb_entries[$];
@@ -256,6 +286,11 @@ module holyoke_rgm_tb;
   int               stim_index = 0;
   int               elements_driven = 0;
   int               sample_resets_done = 0;
+  int               bus_resets_done = 0;
+  pulse_t           sample_pulses[$];
+  pulse_t           bus_pulses[$];
+  int               sample_pulses_posted = 0;
+  int               bus_pulses_posted = 0;
   bit               stream_at_end = 0;
   int               rec_ready_mode = 0;
 
@@ -301,7 +336,18 @@ module holyoke_rgm_tb;
   int               ahb_idle_left = 0;
   bit               ahb_idle_selected = 0;
   int               ahb_reset_left = 0;
-  int               ahb_release_left = 0;
+  longint           ahb_resume_edge = 0;    // first hclk edge that may take an address phase after an hclk reset
+  bit               bus_reset_acted = 0;    // AHB outputs are judged once an hclk reset has acted
+  bit               bus_in_reset = 0;       // hresetn low
+  bit               bus_cut_pending = 0;    // hresetn fell: the transfers on the bus are abandoned at the next edge
+  longint           bus_fall_edge = 0;
+  bit               bus_pulse_armed = 0;    // an ahb.txt pulse has not fallen yet
+  bit               bus_victim_open = 0;    // the transfer after that pulse may still start
+  longint           ahb_data_edge = 0;      // hclk edge that took the address phase of the transfer in its data phase
+  bit               ahb_bound_pending = 0;  // a T line waits for its transfer
+  int               ahb_bound_min = 0;
+  int               ahb_bound_max = 0;
+  int               ahb_bound_line = 0;
   bit               ahb_poll_active = 0;
   bit               ahb_poll_retry = 0;
   int               ahb_poll_tries = 0;
@@ -319,9 +365,9 @@ module holyoke_rgm_tb;
   // FAILURE REPORTING
 
   function automatic void print_figures();
-    $display("RUN %s: %0d tags, %0d record beats, %0d nsb pulses, %0d AHB transfers (%0d cut by hresetn), %0d tags and %0d records dropped at resets, %0d clk_smp cycles",
-             test_name, tags_seen, beats_seen, nsb_pulses_seen, ahb_transfers_done, ahb_transfers_cut,
-             tags_dropped, records_dropped, smp_edge);
+    $display("RUN %s: %0d tags, %0d record beats, %0d nsb pulses, %0d AHB transfers (%0d cut by hresetn), %0d rst_n and %0d hresetn resets, %0d tags and %0d records dropped at resets, %0d clk_smp cycles",
+             test_name, tags_seen, beats_seen, nsb_pulses_seen, ahb_transfers_done, ahb_transfers_cut, sample_resets_done,
+             bus_resets_done, tags_dropped, records_dropped, smp_edge);
     if (nsb_pulses_seen > 0)
       $display("nsb_switch pulses came at most %0d cycles after their slot markers", nsb_delay_max);
     if (!streaming_run)
@@ -481,7 +527,45 @@ module holyoke_rgm_tb;
     return descriptor;
   endfunction
 
-  // Stream commands, one clk_smp cycle each for E, n cycles for I and R, none for Y, M and D
+  // Decimal fields of a reset pulse: delay and length in ps, then edge r and the resume edge where the line has them
+  function automatic bit pulse_fields(input string file_name, input int line, input string text, input int fields,
+                                      output int delay_ps, output int length_ps, output int edges, output logic [63:0] more[$]);
+    int value;
+    delay_ps = 0;
+    length_ps = 0;
+    edges = -1;
+    more.delete();
+    if (tokens.size() != fields + 1) begin
+      vector_error(file_name, line, text, $sformatf("%0d fields, expected %0d decimal numbers", tokens.size() - 1, fields));
+      return 1'b0;
+    end
+    for (int i = 1; i <= fields; i++) begin
+      if (!decimal_token(tokens[i], value)) begin
+        vector_error(file_name, line, text, $sformatf("field %0d is not a decimal number", i));
+        return 1'b0;
+      end
+      if (i == 1)
+        delay_ps = value;
+      else if (i == 2)
+        length_ps = value;
+      else if (i == 3)
+        edges = value;
+      else
+        more.push_back(64'(value));
+    end
+    // Interface specification, section Clocks and resets: a pulse down to the RESET_B minimum width resets its domain
+    if (length_ps < RESET_MIN_PULSE_PS) begin
+      vector_error(file_name, line, text, $sformatf("reset pulse shorter than the %0d ps minimum", RESET_MIN_PULSE_PS));
+      return 1'b0;
+    end
+    if (fields > 2 && edges < 1) begin
+      vector_error(file_name, line, text, "edge r comes at least one edge after the line");
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Stream commands, one clk_smp cycle each for E, n cycles for I and R, none for Y, M, Q, H and D
   function automatic void load_stim();
     int          descriptor;
     string       text;
@@ -536,9 +620,8 @@ module holyoke_rgm_tb;
           vector_error("stim.txt", line, text, "rec_ready mode is 0, 1 or 2");
           return;
         end
-        // Interface specification, section Clocks and resets: a reset lasts at least 8 hclk cycles
-        if (entry.command == "R" && real'(entry.count) * 2.0 * smp_half_ns < RESET_MIN_HCLK_CYCLES * HCLK_PERIOD_NS) begin
-          vector_error("stim.txt", line, text, "rst_n held low for less than 8 hclk cycles");
+        if (entry.command == "R" && entry.count == 0) begin
+          vector_error("stim.txt", line, text, "rst_n is held low for at least one cycle");
           return;
         end
         // Interface specification, section Test modes: the mbist run drives mbist_start itself
@@ -550,6 +633,10 @@ module holyoke_rgm_tb;
           ready_held_run = 1'b0;
         if (entry.command == "I" || entry.command == "R" || entry.command == "B")
           cycles += longint'(entry.count);
+      end else if (tokens[0] == "Q" || tokens[0] == "H") begin
+        if (!pulse_fields("stim.txt", line, text, (tokens[0] == "Q") ? 3 : 2, entry.delay_ps, entry.length_ps, entry.count, values))
+          return;
+        entry.command = tokens[0].getc(0);
       end else if (tokens[0] == "D") begin
         if (tokens.size() != 1) begin
           vector_error("stim.txt", line, text, "D takes no field");
@@ -593,10 +680,34 @@ module holyoke_rgm_tb;
       entry.line = line;
       entry.command = tokens[0].getc(0);
       if (tokens[0] == "W") begin
+        // Verification document, section Vector files: an optional answer kind as for R
+        entry.count = 0;
+        if (tokens.size() == 4) begin
+          if (!decimal_token(tokens[3], entry.count) || entry.count > 2) begin
+            vector_error("ahb.txt", line, text, "the answer kind is 0, 1 or 2");
+            return;
+          end
+          tokens.pop_back();
+        end
         if (!hex_fields("ahb.txt", line, text, '{16, 32}, values))
           return;
         entry.address = values[0][15:0];
         entry.data = values[1][31:0];
+        entry.write = 1'b1;
+      end else if (tokens[0] == "A") begin
+        if (!count_field("ahb.txt", line, text, 1'b1, entry.count))
+          return;
+        if (longint'(entry.count) > idle_hclk)
+          idle_hclk = longint'(entry.count);
+      end else if (tokens[0] == "T") begin
+        if (!hex_fields("ahb.txt", line, text, '{16, 16}, values))
+          return;
+        entry.low_min = int'(values[0][15:0]);
+        entry.low_max = int'(values[1][15:0]);
+        if (entry.low_min > entry.low_max) begin
+          vector_error("ahb.txt", line, text, "the least count of cycles with hreadyout low exceeds the most");
+          return;
+        end
       end else if (tokens[0] == "R" || tokens[0] == "P") begin
         if (tokens.size() != 5) begin
           vector_error("ahb.txt", line, text, "expected address, data, mask and a decimal count");
@@ -635,13 +746,24 @@ module holyoke_rgm_tb;
       end else if (tokens[0] == "S" || tokens[0] == "I" || tokens[0] == "H") begin
         if (!count_field("ahb.txt", line, text, 1'b1, entry.count))
           return;
-        // Interface specification, section Clocks and resets: a reset lasts at least 8 hclk cycles
-        if (entry.command == "H" && entry.count < RESET_MIN_HCLK_CYCLES) begin
-          vector_error("ahb.txt", line, text, "hresetn held low for less than 8 hclk cycles");
+        if (entry.command == "H" && entry.count == 0) begin
+          vector_error("ahb.txt", line, text, "hresetn is held low for at least one cycle");
           return;
         end
-        if (entry.command != "S")
+        if (entry.command == "H")
+          idle_hclk += longint'(entry.count) + longint'(BUS_FIRST_EDGE);
+        else if (entry.command != "S")
           idle_hclk += longint'(entry.count);
+      end else if (tokens[0] == "Q") begin
+        if (!pulse_fields("ahb.txt", line, text, 5, entry.delay_ps, entry.length_ps, entry.count, values))
+          return;
+        entry.resume = int'(values[0]);
+        entry.victim = values[1][0];
+        if (entry.resume < 1 || values[1] > 1) begin
+          vector_error("ahb.txt", line, text, "the next transfer comes at least one edge after edge r, and the victim flag is 0 or 1");
+          return;
+        end
+        idle_hclk += longint'(entry.count) + longint'(entry.resume);
       end else begin
         vector_error("ahb.txt", line, text, "unknown command");
         return;
@@ -869,21 +991,39 @@ module holyoke_rgm_tb;
 
   // POWER-ON RESET
 
-  // Both domains start in reset, so that no output is judged before reset has acted
+  // Both domains start in reset, so that no output is judged before reset has acted. With +start=running both
+  // pins start high, and no output is judged before the first reset of its domain from the vectors. Those resets
+  // come before the first clock edges, so that no edge meets an unknown domain reset in a four-state run.
   initial begin : power_on_reset
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+    string start_mode;
     blank_until_edge = 64'h7FFF_FFFF_FFFF_FFFF;
-    repeat (POR_HCLK_CYCLES) @(posedge hclk);
-    #(DRIVE_SKEW_NS);
-    hresetn = 1'b1;
-    @(posedge clk_smp);
-    #(DRIVE_SKEW_NS);
-    rst_n = 1'b1;
-    blank_until_edge = smp_edge + RELEASE_BLANK_CYCLES;
-    // Each reset also crosses to the other domain through its own synchroniser
-    repeat (SYNC_RELEASE_CYCLES + 2) @(posedge hclk);
-    por_done = 1'b1;
+    if ($value$plusargs("start=%s", start_mode)) begin
+      if (start_mode != "running")
+        fail("plusargs", $sformatf("+start=%s, expected +start=running", start_mode));
+      running_start = 1'b1;
+    end
+    if (running_start) begin
+      rst_n = 1'b1;
+      hresetn = 1'b1;
+      $display("power-on with rst_n and hresetn high on the start state of the flip-flops, until the vectors' first resets");
+      por_done = 1'b1;
+    end else begin
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      repeat (POR_HCLK_CYCLES) @(posedge hclk);
+      #(DRIVE_SKEW_NS);
+      hresetn = 1'b1;
+      ahb_resume_edge = hclk_edge + 1 + longint'(BUS_FIRST_EDGE);
+      bus_reset_acted = 1'b1;
+      @(posedge clk_smp);
+      #(DRIVE_SKEW_NS);
+      rst_n = 1'b1;
+      blank_until_edge = smp_edge + RELEASE_BLANK_CYCLES;
+      // Each domain's reset also crosses to the other domain through its own synchroniser
+      wait (smp_edge > blank_until_edge);
+      repeat (SYNC_STAGES + 2) @(posedge hclk);
+      por_done = 1'b1;
+    end
   end
 
   // STREAM THREAD
@@ -994,6 +1134,131 @@ module holyoke_rgm_tb;
     sample_resets_done++;
   endtask
 
+  // RESET PULSES
+
+  function automatic pulse_t pulse_of(input int delay_ps, input int length_ps, input int edges, input int resume,
+                                      input longint line_edge, input int line, input string file_name);
+    pulse_t pulse;
+    pulse.line_time = $realtime;
+    pulse.line_edge = line_edge;
+    pulse.delay_ps = delay_ps;
+    pulse.length_ps = length_ps;
+    pulse.edges = edges;
+    pulse.resume = resume;
+    pulse.line = line;
+    pulse.source = $sformatf("%s line %0d", file_name, line);
+    return pulse;
+  endfunction
+
+  // A pin change at the very time of an edge of its clock would race it in a simulation without delays
+  function automatic void check_pin_time(input string pin, input string source, input real offset_ns);
+    longint time_ps;
+    longint phase_ps;
+    longint half_ps;
+    time_ps = longint'($realtime * 1000.0 + 0.5);
+    half_ps = (pin == "rst_n") ? longint'(smp_half_ns * 1000.0 + 0.5) : longint'(HCLK_PERIOD_NS * 500.0 + 0.5);
+    phase_ps = (time_ps - longint'(offset_ns * 1000.0 + 0.5)) % half_ps;
+    if (phase_ps == 0)
+      fail("reset pulse", $sformatf("%s: %s changes at %0d ps, on an edge of its clock", source, pin, time_ps));
+  endfunction
+
+  // What the AHB master has on the bus, for the log of a reset
+  function automatic string bus_text();
+    if (ahb_data.valid)
+      return $sformatf("%s in its data phase, hclk cycle %0d after its address phase", ahb_line_text(ahb_data.line),
+                       hclk_edge - ahb_data_edge);
+    if (ahb_address.valid)
+      return $sformatf("%s driven, before its address phase", ahb_line_text(ahb_address.line));
+    return "no transfer";
+  endfunction
+
+  // rst_n low for a time in ps: expectations are dropped at the fall, and the outputs are judged again from
+  // the domain's release after edge r + SMP_FIRST_EDGE - 1
+  initial begin : sample_pulse_driver
+    pulse_t pulse;
+    int     taken;
+    longint first_edge;
+    longint release_edge;
+    int     tags_before;
+    int     records_before;
+    string  on_bus;
+    taken = 0;
+    forever begin
+      wait (sample_pulses_posted > taken);
+      pulse = sample_pulses.pop_front();
+      taken++;
+      if (pulse.line_time + real'(pulse.delay_ps) / 1000.0 < $realtime) begin
+        fail("reset pulse", $sformatf("%s: rst_n pulse starts while the one before it runs", pulse.source));
+        break;
+      end
+      #(pulse.line_time + real'(pulse.delay_ps) / 1000.0 - $realtime);
+      check_pin_time("rst_n", pulse.source, smp_half_ns);
+      rst_n = 1'b0;
+      blank_until_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+      first_edge = smp_edge + 1;
+      tags_before = tags_dropped;
+      records_before = records_dropped;
+      drop_before_reset(pulse.line);
+      record_idle_data = '0;
+      record_idle_line = 0;
+      tag_held_known = 1'b0;
+      sample_resets_done++;
+      on_bus = bus_text();
+      #(real'(pulse.length_ps) / 1000.0);
+      check_pin_time("rst_n", pulse.source, smp_half_ns);
+      rst_n = 1'b1;
+      release_edge = smp_edge + 1;
+      $display("%s: rst_n low for %0d ps before clk_smp edges %0d to %0d, edge r %0d; %s; %0d tags and %0d records dropped",
+               pulse.source, pulse.length_ps, first_edge, release_edge - 1, release_edge, on_bus,
+               tags_dropped - tags_before, records_dropped - records_before);
+      if (release_edge - pulse.line_edge != longint'(pulse.edges))
+        fail("reset pulse", $sformatf("%s: edge r is clk_smp edge %0d, %0d after the line's edge %0d; the vectors expect %0d",
+                                      pulse.source, release_edge, release_edge - pulse.line_edge, pulse.line_edge, pulse.edges));
+      blank_until_edge = release_edge + RELEASE_BLANK_CYCLES - 1;
+    end
+  end
+
+  // hresetn low for a time in ps: the AHB master abandons what is on the bus at the next edge and starts its next
+  // transfer at edge r + resume
+  initial begin : bus_pulse_driver
+    pulse_t pulse;
+    int     taken;
+    longint release_edge;
+    taken = 0;
+    forever begin
+      wait (bus_pulses_posted > taken);
+      pulse = bus_pulses.pop_front();
+      taken++;
+      if (pulse.line_time + real'(pulse.delay_ps) / 1000.0 < $realtime) begin
+        fail("reset pulse", $sformatf("%s: hresetn pulse starts while the one before it runs", pulse.source));
+        break;
+      end
+      #(pulse.line_time + real'(pulse.delay_ps) / 1000.0 - $realtime);
+      check_pin_time("hresetn", pulse.source, HCLK_OFFSET_NS);
+      hresetn = 1'b0;
+      bus_in_reset = 1'b1;
+      bus_cut_pending = 1'b1;
+      bus_fall_edge = hclk_edge;
+      bus_pulse_armed = 1'b0;
+      bus_reset_acted = 1'b1;
+      bus_resets_done++;
+      hrdata_held = '0;
+      hrdata_held_from = $sformatf("the hresetn pulse of %s", pulse.source);
+      $display("%s: hresetn falls after hclk edge %0d, %s", pulse.source, hclk_edge, bus_text());
+      #(real'(pulse.length_ps) / 1000.0);
+      check_pin_time("hresetn", pulse.source, HCLK_OFFSET_NS);
+      hresetn = 1'b1;
+      release_edge = hclk_edge + 1;
+      $display("%s: hresetn low for %0d ps, edge r is hclk edge %0d; next transfer at edge %0d", pulse.source, pulse.length_ps,
+               release_edge, release_edge + longint'(pulse.resume));
+      if (pulse.edges >= 0 && release_edge - pulse.line_edge != longint'(pulse.edges))
+        fail("reset pulse", $sformatf("%s: edge r is hclk edge %0d, %0d after the line's edge %0d; the vectors expect %0d",
+                                      pulse.source, release_edge, release_edge - pulse.line_edge, pulse.line_edge, pulse.edges));
+      ahb_resume_edge = release_edge + longint'(pulse.resume);
+      bus_in_reset = 1'b0;
+    end
+  end
+
   // Interface specification, section Test modes: March C- on every macro
   task automatic run_mbist(input int pass);
     longint start_edge;
@@ -1102,10 +1367,13 @@ module holyoke_rgm_tb;
     $finish;
   endtask
 
+  // With +start=running the first lines run at time 0, half a period before the first clk_smp edge
   initial begin : stream_thread
     wait (vectors_loaded && por_done);
-    @(posedge clk_smp);
-    #(DRIVE_SKEW_NS);
+    if (!running_start) begin
+      @(posedge clk_smp);
+      #(DRIVE_SKEW_NS);
+    end
     for (int i = 0; i < stim_entries.size() && !bench_failed; i++) begin
       stim_index = i;
       case (stim_entries[i].command)
@@ -1114,6 +1382,16 @@ module holyoke_rgm_tb;
         "B": pulse_mbist_start(stim_entries[i]);
         "I": repeat (stim_entries[i].count) next_smp_cycle();
         "R": reset_sample_domain(stim_entries[i]);
+        "Q": begin
+          sample_pulses.push_back(pulse_of(stim_entries[i].delay_ps, stim_entries[i].length_ps, stim_entries[i].count, 0, smp_edge,
+                                           stim_entries[i].line, "stim.txt"));
+          sample_pulses_posted++;
+        end
+        "H": begin
+          bus_pulses.push_back(pulse_of(stim_entries[i].delay_ps, stim_entries[i].length_ps, -1, BUS_FIRST_EDGE, hclk_edge,
+                                        stim_entries[i].line, "stim.txt"));
+          bus_pulses_posted++;
+        end
         "Y": rec_ready_mode = stim_entries[i].count;
         "M": stream_marker[stim_entries[i].count] = 1'b1;
         "D": finish_run(stim_entries[i]);
@@ -1444,7 +1722,7 @@ module holyoke_rgm_tb;
     ahb_transfer_t transfer;
     transfer = '{default: '0};
     transfer.valid = 1'b1;
-    transfer.write = (expect_kind == EXPECT_WRITE) || (entry.command == "E" && entry.write);
+    transfer.write = entry.write;
     transfer.size = (entry.command == "E") ? entry.size : HSIZE_WORD;
     transfer.address = entry.address;
     transfer.data = entry.data;
@@ -1455,10 +1733,31 @@ module holyoke_rgm_tb;
     return transfer;
   endfunction
 
+  // Transfers on the bus when hresetn falls are abandoned, not checked
+  function automatic void ahb_abandon();
+    if (ahb_data.valid) begin
+      $display("%s: transfer cut by hresetn at hclk edge %0d, not checked", ahb_line_text(ahb_data.line), hclk_edge);
+      ahb_transfers_cut++;
+    end
+    if (ahb_address.valid) begin
+      $display("%s: transfer cut by hresetn before its address phase, not checked", ahb_line_text(ahb_address.line));
+      ahb_transfers_cut++;
+    end
+    ahb_data.valid = 1'b0;
+    ahb_address.valid = 1'b0;
+    ahb_poll_active = 1'b0;
+    ahb_poll_retry = 1'b0;
+  endfunction
+
+  function automatic bit is_transfer(input byte command);
+    return command == "W" || command == "E" || command == "R" || command == "P";
+  endfunction
+
   // Decides the address phase that the next rising edge of hclk takes
   function automatic void ahb_schedule();
     ahb_entry_t entry;
-    if (ahb_reset_left > 0 || ahb_release_left > 0 || ahb_address.valid)
+    // Interface specification, section Clocks and resets: the hclk domain serves edge r + BUS_FIRST_EDGE first
+    if (ahb_reset_left > 0 || bus_in_reset || bus_cut_pending || hclk_edge + 1 < ahb_resume_edge || ahb_address.valid)
       return;
     if (ahb_poll_active) begin
       if (ahb_poll_retry) begin
@@ -1473,8 +1772,29 @@ module holyoke_rgm_tb;
     ahb_waiting_for = "";
     while (!ahb_address.valid && !ahb_poll_active && ahb_idle_left == 0 && ahb_reset_left == 0 && ahb_next < ahb_entries.size()) begin
       entry = ahb_entries[ahb_next];
+      // After a pulse line only its victim, the next line, runs before hresetn falls
+      if (bus_pulse_armed) begin
+        if (!bus_victim_open) begin
+          ahb_waiting_for = " (waiting for hresetn to fall)";
+          return;
+        end
+        if (!is_transfer(entry.command)) begin
+          fail("AHB", $sformatf("%s: the victim of a pulse is a transfer", ahb_line_text(entry.line)));
+          return;
+        end
+        bus_victim_open = 1'b0;
+      end
+      if (!bus_reset_acted && entry.command != "S" && entry.command != "I" && entry.command != "H" && entry.command != "Q"
+          && entry.command != "A" && entry.command != "T") begin
+        fail("AHB", $sformatf("%s: transfer before the first hclk reset, with +start=running", ahb_line_text(entry.line)));
+        return;
+      end
+      if (ahb_bound_pending && !is_transfer(entry.command) && entry.command != "A") begin
+        fail("AHB", $sformatf("ahb.txt line %0d: T is followed by a line other than a transfer", ahb_bound_line));
+        return;
+      end
       case (entry.command)
-        "W": ahb_address = ahb_transfer(entry, EXPECT_WRITE);
+        "W": ahb_address = ahb_transfer(entry, (entry.count == 0) ? EXPECT_WRITE : (entry.count == 1) ? EXPECT_ERROR : EXPECT_EITHER);
         "E": ahb_address = ahb_transfer(entry, EXPECT_ERROR);
         "R": ahb_address = ahb_transfer(entry, (entry.count == 0) ? EXPECT_READ : (entry.count == 1) ? EXPECT_ERROR : EXPECT_EITHER);
         "P": begin
@@ -1487,6 +1807,24 @@ module holyoke_rgm_tb;
           ahb_idle_left = entry.count;
           ahb_idle_selected = 1'b1;
         end
+        "A": begin
+          // The master's clock: the next address phase is sampled at this hclk edge
+          if (hclk_edge + 1 < longint'(entry.count)) begin
+            ahb_waiting_for = $sformatf(" (waiting for hclk edge %0d)", entry.count);
+            return;
+          end
+          if (hclk_edge + 1 > longint'(entry.count)) begin
+            fail("AHB", $sformatf("%s: address phase at hclk edge %0d asked, the thread is at edge %0d", ahb_line_text(entry.line),
+                                  entry.count, hclk_edge + 1));
+            return;
+          end
+        end
+        "T": begin
+          ahb_bound_pending = 1'b1;
+          ahb_bound_min = entry.low_min;
+          ahb_bound_max = entry.low_max;
+          ahb_bound_line = entry.line;
+        end
         "S": begin
           if (!stream_marker.exists(entry.count)) begin
             ahb_waiting_for = $sformatf(" (waiting for stream marker %0d)", entry.count);
@@ -1495,22 +1833,39 @@ module holyoke_rgm_tb;
         end
         "H": begin
           // Interface specification, section Clocks and resets: a transfer in progress is abandoned
-          if (ahb_data.valid) begin
-            $display("%s: transfer cut by hresetn at hclk edge %0d, not checked", ahb_line_text(ahb_data.line), hclk_edge);
-            ahb_transfers_cut++;
-          end
-          ahb_data.valid = 1'b0;
+          ahb_abandon();
           $display("%s: hresetn low for %0d cycles from hclk edge %0d", ahb_line_text(entry.line), entry.count, hclk_edge + 1);
           hresetn = 1'b0;
+          bus_in_reset = 1'b1;
+          bus_reset_acted = 1'b1;
+          bus_resets_done++;
           ahb_reset_left = entry.count;
           hrdata_held = '0;
           hrdata_held_from = $sformatf("the hresetn of %s", ahb_line_text(entry.line));
         end
+        "Q": begin
+          // A pulse is timed from an idle bus
+          if (ahb_data.valid) begin
+            ahb_waiting_for = " (waiting for the data phase before a pulse)";
+            return;
+          end
+          bus_pulses.push_back(pulse_of(entry.delay_ps, entry.length_ps, entry.count, entry.resume, hclk_edge, entry.line, "ahb.txt"));
+          bus_pulses_posted++;
+          bus_pulse_armed = 1'b1;
+          bus_victim_open = entry.victim;
+        end
         default: fail("AHB", $sformatf("%s: no action for this command", ahb_line_text(entry.line)));
       endcase
       ahb_next++;
+      if (ahb_bound_pending && ahb_address.valid) begin
+        ahb_address.bounded = 1'b1;
+        ahb_address.low_min = ahb_bound_min;
+        ahb_address.low_max = ahb_bound_max;
+        ahb_bound_pending = 1'b0;
+      end
     end
-    if (ahb_next >= ahb_entries.size() && !ahb_address.valid && !ahb_poll_active && ahb_idle_left == 0 && ahb_reset_left == 0)
+    if (ahb_next >= ahb_entries.size() && !ahb_address.valid && !ahb_poll_active && ahb_idle_left == 0 && ahb_reset_left == 0
+        && !bus_pulse_armed && !bus_in_reset)
       ahb_done = !ahb_data.valid;
   endfunction
 
@@ -1541,6 +1896,20 @@ module holyoke_rgm_tb;
       fail("AHB wait states", $sformatf("%s: configuration read took %0d wait states, expected none", where, transfer.waits));
       return;
     end
+    // Interface specification, section Clocks and resets, Wait states: a COMMIT write always has at least one
+    if (transfer.write && transfer.address == COMMIT_ADDRESS && transfer.size == HSIZE_WORD && transfer.low == 0) begin
+      fail("AHB wait states", $sformatf("%s: COMMIT answered %s with no wait state", where, choose(is_error, "ERROR", "OKAY")));
+      return;
+    end
+    if (transfer.bounded) begin
+      $display("AHB WAITS %s: %0d cycles with hreadyout low, %s, bound %0d to %0d", ahb_line_text(transfer.line), transfer.low,
+               choose(is_error, "ERROR", "OKAY"), transfer.low_min, transfer.low_max);
+      if (transfer.low < transfer.low_min || transfer.low > transfer.low_max) begin
+        fail("AHB wait states", $sformatf("%s: %0d cycles with hreadyout low, answered %s; expected %0d to %0d", where, transfer.low,
+                                          choose(is_error, "ERROR", "OKAY"), transfer.low_min, transfer.low_max));
+        return;
+      end
+    end
     case (transfer.expect_kind)
       EXPECT_WRITE: begin
         if (is_error)
@@ -1557,7 +1926,7 @@ module holyoke_rgm_tb;
           fail("AHB response", $sformatf("%s: expected ERROR, got OKAY with data %h", where, rdata));
       end
       EXPECT_EITHER: begin
-        if (!is_error && !data_matches)
+        if (!is_error && !transfer.write && !data_matches)
           fail("AHB read data", $sformatf("%s: expected ERROR or %h under mask %h, got OKAY with %h", where, transfer.data, transfer.mask, rdata));
       end
       default: begin
@@ -1580,12 +1949,19 @@ module holyoke_rgm_tb;
       ahb_reset_left--;
       if (ahb_reset_left == 0) begin
         hresetn = 1'b1;
-        ahb_release_left = SYNC_RELEASE_CYCLES;
+        bus_in_reset = 1'b0;
+        ahb_resume_edge = hclk_edge + 1 + longint'(BUS_FIRST_EDGE);
       end
       return;
     end
-    if (ahb_release_left > 0)
-      ahb_release_left--;
+    // The first edge after hresetn fell ends what was on the bus; the values sampled before it predate the reset
+    if (bus_cut_pending && bus_fall_edge < hclk_edge) begin
+      ahb_abandon();
+      bus_cut_pending = 1'b0;
+      return;
+    end
+    if (bus_in_reset || bus_cut_pending || !bus_reset_acted)
+      return;
     if ($isunknown({ahb_sampled_ready, ahb_sampled_resp})) begin
       fail("AHB protocol", $sformatf("hclk edge %0d: hreadyout %b hresp %b", hclk_edge, ahb_sampled_ready, ahb_sampled_resp));
       return;
@@ -1601,6 +1977,7 @@ module holyoke_rgm_tb;
         fail("AHB protocol", $sformatf("hclk edge %0d: no transfer in its data phase, yet hreadyout %b hresp %b; an idle bus gets a zero-wait OKAY",
                                        hclk_edge, ahb_sampled_ready, ahb_sampled_resp));
     end else if (!ahb_sampled_ready) begin
+      ahb_data.low++;
       // AMBA 3 AHB-Lite: ERROR takes two cycles, the first with hreadyout low
       if (ahb_sampled_resp) begin
         if (ahb_data.error_first)
@@ -1629,6 +2006,7 @@ module holyoke_rgm_tb;
     end
     if (ahb_sampled_ready) begin
       ahb_data = ahb_address;
+      ahb_data_edge = hclk_edge;
       ahb_address.valid = 1'b0;
     end
     if (ahb_idle_left > 0)
@@ -1648,6 +2026,10 @@ module holyoke_rgm_tb;
       ahb_sampled_ready = hreadyout;
       ahb_sampled_resp = hresp;
       ahb_sampled_rdata = hrdata;
+      // Interface specification, section Clocks and resets: a slave in reset answers as idle
+      if (hresetn === 1'b0 && {hreadyout, hresp, hrdata} !== {1'b1, 1'b0, 32'd0})
+        fail("AHB reset outputs", $sformatf("hclk cycle after edge %0d, hresetn low: hreadyout %b hresp %b hrdata %h, expected 1, 0 and 0",
+                                            hclk_edge, hreadyout, hresp, hrdata));
       @(posedge hclk);
       #(DRIVE_SKEW_NS);
       ahb_resolve();
