@@ -233,8 +233,10 @@ proc reached {net} {
 }
 set on(clk_smp) [clock_names clk_smp]
 set on(hclk) [clock_names hclk]
+# the spare flip-flops join no chain (plan, section Spare cells)
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} continue
   if {[regexp {^sg13g2_sdfrbp_[12]$} [[$inst getMaster] getName]]} { dict set flops [$inst getName] 0 }
 }
 set lengths {}
@@ -292,6 +294,49 @@ foreach name [dict keys $flops] {
 }
 figure "SCE pins not reached from scan_en" $unreached [expr {$unreached == 0}]
 figure "scan_en tree nets over 8 loads" [dict size $overloaded] [expr {[dict size $overloaded] == 0}]
+
+# SPARE CELLS
+# 24 groups of 14 cells, each in its own region of a 6 x 4 grid over the core; every spare but the
+# flip-flop dont_touch; the flip-flop on clk_smp with its scan enable tied low
+set columns 6
+set rows 4
+set region_w [expr {double([$core xMax] - [$core xMin]) / $columns}]
+set region_h [expr {double([$core yMax] - [$core yMin]) / $rows}]
+set spare_faults {}
+set spare_count 0
+for {set index 0} {$index < $columns * $rows} {incr index} {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_g${index}_* [$inst getName]]} { lappend members $inst }
+  }
+  incr spare_count [llength $members]
+  if {[llength $members] != 14} { lappend spare_faults "group $index has [llength $members] cells" }
+  set column [expr {$index % $columns}]
+  set row [expr {$index / $columns}]
+  foreach inst $members {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]}]
+    if {int($x / $region_w) != $column || int($y / $region_h) != $row} {
+      lappend spare_faults "[$inst getName] outside its region"
+    }
+    set is_flop [regexp {^sg13g2_sdfrbp_1$} [[$inst getMaster] getName]]
+    if {$is_flop == [$inst isDoNotTouch]} { lappend spare_faults "[$inst getName] dont_touch [$inst isDoNotTouch]" }
+    if {$is_flop} {
+      set clock [[$inst findITerm CLK] getNet]
+      if {$clock eq "NULL" || [$clock getName] ne [[[$block findBTerm clk_smp] getNet] getName]} {
+        lappend spare_faults "[$inst getName] not on clk_smp"
+      }
+      set enable [[$inst findITerm SCE] getNet]
+      set driver [expr {$enable eq "NULL" ? "NULL" : [$enable getFirstOutput]}]
+      if {$driver eq "NULL" || $driver eq "" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+        lappend spare_faults "[$inst getName] scan enable not tied low"
+      }
+    }
+  }
+}
+figure "spare cells in 24 regions" "$spare_count cells" [expr {![llength $spare_faults]}]
+foreach item [lrange $spare_faults 0 9] { puts "  $item" }
 
 # SUPPLY TAPS
 # each power source that the grid step wrote lies on its own net's TopMetal2 wire

@@ -54,7 +54,8 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 # pins on every track of their layer
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export HOLYOKE_FLOW_DIR = $(FLOW_DIR)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS = 8
 
 # CLOCK TREE
