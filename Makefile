@@ -64,7 +64,7 @@ floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 # PLACE
 # global placement, the scan stitch, then the stock resize and detailed placement
-PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/report_place.tcl
+PLACE_SCRIPTS = flow/pins.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report_place.tcl
 
 $(WORK_HOME)/place.sha256: $(WORK_HOME)/floorplan.sha256 FORCE
 	$(call hash_of,$@,$(WORK_HOME)/floorplan.sha256 $(PLACE_SCRIPTS),place)
@@ -140,42 +140,73 @@ function: vectors
 
 # the bench at the other candidate counts that the design review asks for, outside the sign-off tool
 bench-ncand:
-	tools/run_bench.sh -c 4
+	tools/run_bench.sh -c 2
 	tools/run_bench.sh -c 6
 
 include flow/backend.mk
 include signoff/checks.mk
 include handoff/handoff.mk
-include eco/eco.mk
-include eco/bus_release.mk
 # LANDING CHECK
-# release 1.0's model, bench and placed design, then the model and bench of releases 1.1 and 1.2
-ci: model-test function check-floorplan early equivalence eco-model-test eco-function eco2-model-test eco2-function
+# the model, the bench with coverage and mutants, the placed design, the early sign-off and equivalence
+ci: model-test function check-floorplan early equivalence
 
 # SIGN-OFF
-# Every result from an empty build folder, releases 1.0, 1.1 and 1.2 in turn. For each: vectors, layout (for 1.1
-# the ECO on 1.0's layout, for 1.2 the ECO on 1.1's), the worst paths, the hand-off views, the sign-off tool's release run, then the project's
-# own checks, which read its parasitics and drop files, and the timing-model check. The checks run whatever the
-# verdict; the target fails if any part fails.
-.PHONY: signoff signoff-1.0
-signoff-1.0: vectors final paths handoff
-	verdict=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --release || verdict=$$?; \
-	$(MAKE) --no-print-directory -k checks check-timing-model && exit $$verdict
-
-signoff:
-	$(MAKE) --no-print-directory -k signoff-1.0 eco-signoff eco2-signoff early-slot-marker
+# Every result from an empty build folder: vectors, layout, the worst paths, the hand-off views (into build/ only),
+# the sign-off tool's run, then the project's own checks, which read its parasitics and drop files, the
+# timing-model check and the early slot marker case. The checks run whatever the verdict; the target fails if any
+# part fails.
+.PHONY: signoff
+signoff: vectors final paths handoff
+	verdict=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || verdict=$$?; \
+	$(MAKE) --no-print-directory -k checks check-timing-model early-slot-marker power-up-assertions && exit $$verdict
 
 # EARLY SLOT MARKER
-# Slot markers 13 down to 0 idle cycles after symbol 13, on the RTL and bench of releases 1.0 and 1.2 (1.1's
-# labeler and front end are 1.0's). Every release misses this case at one idle cycle; it is listed as open.
-.PHONY: early-slot-marker
-early-slot-marker: vectors eco2-src
-	python3 tests/cases/early_slot_marker.py model $(VECTOR_DIR)
-	python3 tests/cases/early_slot_marker.py $(ECO2_SRC)/model $(ECO2_VECTOR_DIR)
-	verdict=0; tools/run_bench.sh early_slot_marker || verdict=1; \
-	tools/run_bench.sh -f $(ECO2_SRC)/files.f -b $(ECO2_SRC)/tb/holyoke_rgm_tb.sv -v $(ECO2_VECTOR_DIR) \
-	  early_slot_marker || verdict=1; \
-	exit $$verdict
+# Slot markers 13 down to 0 idle cycles after symbol 13 (interface specification, section Statistics and
+# records), each case file's runs on this RTL
+EARLY_MARKER_CASES = tests/cases/early_slot_marker.py
+EARLY_MARKER_RUNS = early_slot_marker early_slot_marker_users early_slot_marker_grid30 early_slot_marker_grid60 \
+  early_slot_marker_release13 early_slot_marker_release12 early_slot_marker_release0
+.PHONY: early-slot-marker early-slot-marker-1.2
+early-slot-marker: vectors
+	for case in $(EARLY_MARKER_CASES); do python3 $$case model $(VECTOR_DIR) || exit 1; done
+	tools/run_bench.sh $(EARLY_MARKER_RUNS)
+
+# RTL ASSERTIONS FROM A RANDOM POWER-UP STATE
+# Three runs from eight random power-up states each; no assertion of the design may fire, before the first reset
+# or after it. The bench's own checks are not judged here.
+POWER_UP_SEEDS = 8
+POWER_UP_RUNS = full resets votes
+.PHONY: power-up-assertions power-up-assertions-1.2
+power-up-assertions: vectors
+	tools/power_up_assertions.sh -n $(POWER_UP_SEEDS) $(POWER_UP_RUNS)
+
+# RELEASE 1.2 SOURCES
+# Release 1.2's RTL, model and bench: commit 3f4cce6's rtl/, model/ and tb/ with the two ECO patches applied in
+# order, in the build folder. Its bench reads the vectors of build/eco2/vectors/, as it did in that release.
+RELEASE_12_COMMIT = 3f4cce6
+RELEASE_12_SRC = build/release-1.2/src
+RELEASE_12_VECTORS = build/eco2/vectors
+$(RELEASE_12_SRC)/files.f:
+	rm -rf $(RELEASE_12_SRC)
+	mkdir -p $(RELEASE_12_SRC)
+	git archive $(RELEASE_12_COMMIT) rtl model tb eco/reset_release.patch eco/bus_release.patch | tar -x -C $(RELEASE_12_SRC)
+	for patch in eco/reset_release.patch eco/bus_release.patch; do \
+	  patch -p1 --no-backup-if-mismatch --quiet -d $(RELEASE_12_SRC) -i $$patch || exit 1; \
+	done
+	sed 's#^rtl/#$(RELEASE_12_SRC)/rtl/#' $(RELEASE_12_SRC)/rtl/files.f > $@
+
+# the same case files on release 1.2's RTL, model and bench, which miss the case at one idle cycle (design
+# review DR-40); this target fails there, and is not part of the sign-off
+early-slot-marker-1.2: $(RELEASE_12_SRC)/files.f
+	for case in $(EARLY_MARKER_CASES); do python3 $$case $(RELEASE_12_SRC)/model $(RELEASE_12_VECTORS) || exit 1; done
+	tools/run_bench.sh -f $(RELEASE_12_SRC)/files.f -b $(RELEASE_12_SRC)/tb/holyoke_rgm_tb.sv \
+	  -v $(RELEASE_12_VECTORS) $(EARLY_MARKER_RUNS)
+
+# the same on release 1.2's RTL, whose assertions are disabled by their module's reset alone; it fails there
+power-up-assertions-1.2: $(RELEASE_12_SRC)/files.f
+	python3 $(RELEASE_12_SRC)/model/gen_vectors.py $(RELEASE_12_VECTORS) $(POWER_UP_RUNS)
+	tools/power_up_assertions.sh -f $(RELEASE_12_SRC)/files.f -b $(RELEASE_12_SRC)/tb/holyoke_rgm_tb.sv \
+	  -v $(RELEASE_12_VECTORS) -n $(POWER_UP_SEEDS) $(POWER_UP_RUNS)
 
 # RELEASES 1.0 TO 1.2
 # Commit 961d552 is the last whose make signoff rebuilds and signs off releases 1.0, 1.1 and 1.2 (release 1.1

@@ -55,13 +55,18 @@ reason = "an outside pin, synchronised to clk_smp"
 # two on the south edge at 1/3 and 2/3, VDD and VSS side by side (plan, section Power grid). Mode, corner and
 # workload are the limits file's.
 [power]
-sources.VDD = [["TopMetal2", 459.28, 1862.24], ["TopMetal2", 1377.84, 1862.24], ["TopMetal2", 2296.40, 1862.24], ["TopMetal2", 918.56, 12.64], ["TopMetal2", 1837.12, 12.64]]
-sources.VSS = [["TopMetal2", 459.28, 1840.24], ["TopMetal2", 1377.84, 1840.24], ["TopMetal2", 2296.40, 1840.24], ["TopMetal2", 918.56, 34.64], ["TopMetal2", 1837.12, 34.64]]
+sources.VDD = [["TopMetal2", 483.36, 1956.74], ["TopMetal2", 1450.08, 1956.74], ["TopMetal2", 2416.80, 1956.74], ["TopMetal2", 966.72, 12.64], ["TopMetal2", 1933.44, 12.64]]
+sources.VSS = [["TopMetal2", 483.36, 1934.74], ["TopMetal2", 1450.08, 1934.74], ["TopMetal2", 2416.80, 1934.74], ["TopMetal2", 966.72, 34.64], ["TopMetal2", 1933.44, 34.64]]
 
-# The kit's extra DRC rules ran past 90 minutes on two tiles of this 5.2 mm2 die without an answer;
+# The kit's extra DRC rules ran past 90 minutes on two tiles of release 1.0's 5.2 mm2 die without an answer;
 # the main rules pass. A release of over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_reset_sync.done", "u_bus_reset_sync.done"]
+reason = "each domain's reset, after its release count, into the other domain's two-flop synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -102,6 +107,14 @@ name = "floorplan_macro_moved"
 build = "make -f Makefile -f tests/faults/faults.mk fault-macro-moved"
 command = "make -o \"$(pwd -P)/build/flow/results/ihp-sg13g2/holyoke_rgm/base/placed.def\" check-floorplan"
 says = "CHECK FLOORPLAN MISS: macros with a 10 um halo"
+needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/3_place.odb", "build/flow/results/ihp-sg13g2/holyoke_rgm/base/placed.def"]
+
+# floorplan: the NAND of spare group 7 one region east, without its dont_touch
+[[fault]]
+name = "floorplan_spare_moved"
+build = "make -f Makefile -f tests/faults/faults.mk fault-spare-moved"
+command = "make -o \"$(pwd -P)/build/flow/results/ihp-sg13g2/holyoke_rgm/base/placed.def\" check-floorplan"
+says = "CHECK FLOORPLAN MISS: spare cells in 24 regions"
 needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/3_place.odb", "build/flow/results/ihp-sg13g2/holyoke_rgm/base/placed.def"]
 
 # clock tree: one grid store SRAM's A_CLK off its leaf, on the clock root

@@ -2,7 +2,7 @@
 # damages to built files of a copy of the project, for the [[fault]] entries of signoff/holyoke_rgm.toml;
 # run there as make -f Makefile -f tests/faults/faults.mk TARGET
 
-.PHONY: fault-macro-moved fault-macro-clock-on-root fault-hold-overrepair
+.PHONY: fault-macro-moved fault-spare-moved fault-macro-clock-on-root fault-hold-overrepair
 
 FAULTS_SCRATCH = build/scratch/faults
 # fault_pnr_run SCRIPT LOG_STEM: a Tcl script in the flow's environment, its log in the faults' scratch folder
@@ -15,6 +15,10 @@ $(FAULTS_SCRATCH):
 # MACRO OFF ITS PLACE
 fault-macro-moved: | $(FAULTS_SCRATCH)
 	$(call fault_pnr_run,tests/faults/macro_moved.tcl,fault_macro_moved)
+
+# SPARE CELL OFF ITS REGION
+fault-spare-moved: | $(FAULTS_SCRATCH)
+	$(call fault_pnr_run,tests/faults/spare_moved.tcl,fault_spare_moved)
 
 # MACRO CLOCK PIN ON THE ROOT
 fault-macro-clock-on-root: | $(FAULTS_SCRATCH)
