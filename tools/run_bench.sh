@@ -2,13 +2,14 @@
 set -u
 
 usage() {
-  echo "usage: tools/run_bench.sh [-s verilator|poppy] [-n NETLIST | -f FILE_LIST] [-b BENCH -v VECTOR_DIR] [-c N_CAND] [TEST ...]" >&2
+  echo "usage: tools/run_bench.sh [-s verilator|poppy] [-n NETLIST | -f FILE_LIST] [-b BENCH -v VECTOR_DIR] [-c N_CAND] [-r SEED] [TEST ...]" >&2
   echo "  -s  simulator, verilator by default" >&2
   echo "  -n  gate-level netlist in place of the RTL of rtl/files.f" >&2
   echo "  -f  another RTL file list in place of rtl/files.f, such as a patched copy's" >&2
   echo "  -b  bench file, tb/holyoke_rgm_tb.sv by default" >&2
   echo "  -v  the folder of TEST/ vectors that the bench reads, build/vectors by default" >&2
   echo "  -c  RTL built at another candidate count, with vectors of that count (verilator)" >&2
+  echo "  -r  every flip-flop and memory from a random power-up state drawn from SEED (verilator)" >&2
   echo "  TEST  bench runs by name (full, virus, ...); all runs of design.json by default" >&2
   exit 2
 }
@@ -23,7 +24,8 @@ file_list=rtl/files.f
 bench=tb/holyoke_rgm_tb.sv
 vectors=build/vectors
 candidates=""
-while getopts "s:n:f:b:v:c:h" option; do
+random_seed=""
+while getopts "s:n:f:b:v:c:r:h" option; do
   case $option in
     s) simulator=$OPTARG ;;
     n) netlist=$OPTARG ;;
@@ -31,6 +33,7 @@ while getopts "s:n:f:b:v:c:h" option; do
     b) bench=$OPTARG ;;
     v) vectors=${OPTARG%/} ;;
     c) candidates=$OPTARG ;;
+    r) random_seed=$OPTARG ;;
     *) usage ;;
   esac
 done
@@ -42,6 +45,9 @@ case $simulator in
   verilator|poppy) ;;
   *) usage ;;
 esac
+if [ -n "$random_seed" ] && [ $simulator != verilator ]; then
+  usage
+fi
 
 # DESIGN FILES
 . ./tools/kit_models.sh
@@ -109,6 +115,12 @@ fi
 
 # RUNS
 runs_file=build/sim/$simulator.$level.runs
+# RANDOM START
+# a random start state needs a build of its own on the RTL; a netlist always has one
+if [ -n "$random_seed" ] && [ $level != netlist ]; then
+  level=$level-random
+fi
+
 mkdir -p build/sim/logs/$simulator.$level
 if [ $# -gt 0 ]; then
   : > "$runs_file"
@@ -138,7 +150,7 @@ build_dir=build/sim/$simulator.$level
 mkdir -p "$build_dir"
 if [ $simulator = verilator ]; then
   x_options=""
-  if [ $level = netlist ]; then
+  if [ $level = netlist ] || [ -n "$random_seed" ]; then
     x_options="--x-initial unique --x-assign unique"
   fi
   # shellcheck disable=SC2086
@@ -163,8 +175,11 @@ while read -r plusargs; do
   start=$(date +%s.%N)
   if [ $simulator = verilator ]; then
     rand_reset=""
-    if [ $level = netlist ]; then
+    if [ $level = netlist ] || [ -n "$random_seed" ]; then
       rand_reset="+verilator+rand+reset+2"
+    fi
+    if [ -n "$random_seed" ]; then
+      rand_reset="$rand_reset +verilator+seed+$random_seed"
     fi
     # shellcheck disable=SC2086
     (cd "$run_root" && "$root/$build_dir/holyoke_rgm_tb" $rand_reset $plusargs +period_ns=8.138) > "$log" 2>&1
