@@ -30,7 +30,8 @@ module reset_xcheck_tb;
   localparam int RISE_VIEW_REFUSED = 2;    // refused up to edge h+2
   localparam int RISE_VIEW_SERVED = 4;     // served from edge h+4
 
-  localparam logic [31:0] ID_VALUE = 32'h52474D02;   // 0x52474D00 + N_CAND
+  localparam int N_CAND = 4;                          // the top's default
+  localparam logic [31:0] ID_VALUE = 32'h52474D00 + N_CAND;
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_COMMIT = 16'h0008;
   localparam logic [15:0] ADDRESS_SLOT = 16'h0080;
