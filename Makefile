@@ -153,11 +153,11 @@ ci: model-test function check-floorplan early equivalence
 # SIGN-OFF
 # Every result from an empty build folder: vectors, layout, the worst paths, the hand-off views (into build/ only),
 # the sign-off tool's run, then the project's own checks, which read its parasitics and drop files, the
-# timing-model check and the early slot marker case. The checks run whatever the verdict; the target fails if any
-# part fails.
+# timing-model check, the early slot marker case and the power-up assertions. The checks run whatever the
+# verdict; the target fails if any part fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: vectors final paths handoff
-	verdict=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || verdict=$$?; \
+	verdict=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || verdict=$$?; \
 	$(MAKE) --no-print-directory -k checks check-timing-model early-slot-marker power-up-assertions && exit $$verdict
 
 # EARLY SLOT MARKER

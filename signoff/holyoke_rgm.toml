@@ -55,8 +55,8 @@ reason = "an outside pin, synchronised to clk_smp"
 # two on the south edge at 1/3 and 2/3, VDD and VSS side by side (plan, section Power grid). Mode, corner and
 # workload are the limits file's.
 [power]
-sources.VDD = [["TopMetal2", 483.36, 1956.74], ["TopMetal2", 1450.08, 1956.74], ["TopMetal2", 2416.80, 1956.74], ["TopMetal2", 966.72, 12.64], ["TopMetal2", 1933.44, 12.64]]
-sources.VSS = [["TopMetal2", 483.36, 1934.74], ["TopMetal2", 1450.08, 1934.74], ["TopMetal2", 2416.80, 1934.74], ["TopMetal2", 966.72, 34.64], ["TopMetal2", 1933.44, 34.64]]
+sources.VDD = [["TopMetal2", 483.84, 1956.74], ["TopMetal2", 1451.52, 1956.74], ["TopMetal2", 2419.20, 1956.74], ["TopMetal2", 967.68, 12.64], ["TopMetal2", 1935.36, 12.64]]
+sources.VSS = [["TopMetal2", 483.84, 1934.74], ["TopMetal2", 1451.52, 1934.74], ["TopMetal2", 2419.20, 1934.74], ["TopMetal2", 967.68, 34.64], ["TopMetal2", 1935.36, 34.64]]
 
 # The kit's extra DRC rules ran past 90 minutes on two tiles of release 1.0's 5.2 mm2 die without an answer;
 # the main rules pass. A release of over 10,000 cells leaves them out too.
