@@ -8,12 +8,14 @@ sign-off configuration holds each equal to the one built (``[[rebuilt]]``).
 The large views are rebuilt and named, with size and SHA-256, in the
 manifest.
 
-The committed views are release 1.2's. ``make eco2-handoff`` builds them in
-the same way from release 1.2's layout into ``build/eco2/handoff/``, with
-release 1.2's bench and vectors for the power virus, and release 1.2's
-sign-off configuration holds them equal. ``make eco-handoff`` and ``make
-handoff`` still build release 1.1's and 1.0's into ``build/eco/handoff/`` and
-``build/handoff/``.
+The committed views are release 1.2's, the released design, and stay so
+until release 2.0's hand-off replaces them. Release 1.2's layout and views
+are built at commit 961d552 (``make releases-1x`` runs its ``make signoff``
+in ``build/releases-1x/``, where ``make eco2-handoff`` built them into
+``build/eco2/handoff/`` and release 1.2's sign-off configuration held them
+equal). On this line of the repository ``make handoff`` builds release 2.0's
+views into ``build/handoff/`` only; they are not committed, and release 2.0's
+sign-off configuration does not compare them with ``views/``.
 
 Figures in this note come from the run ``make handoff`` on release 1.0's
 layout, whose ``6_final.def`` has SHA-256 ``1e5c6b817447...``, unless 1.1 is

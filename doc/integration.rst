@@ -4,8 +4,11 @@ Holyoke-RGM integration notes
 These notes are for the chip team that places ``holyoke_rgm``. The ports,
 registers and formats are in the interface specification; the budgets and
 floorplan are in the plan; the views and their generators are in the
-hand-off note. Figures come from the release run named in the README unless
-a run is named here.
+hand-off note. They describe release 1.2, the released design (N_CAND 2,
+13 macros), whose views are committed. Release 2.0 (N_CAND 4, 14 macros, a
+5.717 mm2 die, the same ports and budgets) is not yet handed off; its notes
+follow with its views. Figures come from the release run named in the README
+unless a run is named here.
 
 Block at a glance
 -----------------
@@ -158,7 +161,7 @@ Eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``): chain 7 on
 each ``clk_smp`` chain (829 in chains 1 to 3, which took the six new
 flip-flops of the sample domain's release counter in release 1.1) and 281 on
 ``hclk``, where ``u_ahb.early_transfer`` follows ``u_ahb.request_address[8]``;
-``build/flow/results/ihp-sg13g2/holyoke_rgm/eco2/scan_chains.txt`` lists them
+``build/releases-1x/build/flow/results/ihp-sg13g2/holyoke_rgm/eco2/scan_chains.txt`` lists them
 in order. ``u_ahb.early_transfer`` has no reset, so it shifts like any
 other flop and needs no test-mode control. ``scan_en`` has its own buffer tree. ``test_mode``
 bypasses the reset synchronisers and opens every clock gate.

@@ -115,7 +115,7 @@ second macro.
 
 The first synthesis of release 2.0's RTL (release 1.2's behaviour with the
 slot-end fix) gave these cells, flip-flops and standard-cell areas. The
-figures at RTL freeze are in section RTL freeze.
+frozen RTL has 99 cells more (section RTL freeze).
 
 =============== ======= ======= ========== ======== ==========
 Unit            Cells   Flops   Area um2   Macros   1.0 cells
@@ -304,6 +304,29 @@ any other register.
 * IR drop: the spares take leakage, and the flip-flops' clock pins load the
   tree, so they are in the power that the drop analysis spreads; their data
   pins never switch.
+
+RTL freeze
+----------
+
+Release 2.0's RTL is frozen at commit 8f794e2, after the first full pass
+(run ``first-pass-2.0``), whose RTL changes are in: the slot end with an
+early marker (design review DR-40), the tracker's own configuration
+(DR-41) and the assertion enable. The last of these changes no cell:
+
+=============================== ============================================
+Item                            At freeze
+=============================== ============================================
+netlist cells                   40,563 (7,086 flip-flops), 14 macros
+standard-cell area              658,947 um2 (800,573 um2 with every flip-flop
+                                at its scan twin's area)
+spare cells, placed apart       336 in 24 groups
+core at 53.00%                  2,803.20 x 1,871.10 um
+die                             2,903.04 x 1,969.38 um, 5,717,190 um2
+=============================== ============================================
+
+The locked outline goal is still release 1.x's (5,110,000 to 5,220,000
+um2); release 2.0's die area stands as a pending item until the locked
+limits carry this outline.
 
 Releases 1.0 to 1.2
 -------------------

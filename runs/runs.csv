@@ -24,3 +24,8 @@ extra-drc-1.2,63a2cd0,2,routed,33401,2655.84 x 1776.60,53.00,,,,,0,754774,the ki
 mutants-1.2-retry,74bc125,2,rtl,,,,,,,,,,sign-off's lock design bench and mutants on release 1.2's configuration with signoff 1.6d again: 25 of 30 and 18 of 20 as in release-1.2; the pending tool row stands; 414 s of mutants
 early-slot-marker,8c99143,2,rtl,,,,,,,,,,make early-slot-marker on releases 1.0 and 1.2: gaps of 13 down to 2 idle cycles pass; at 1 the ended slot's record is lost (design review DR-40); fails on both
 release-1.2b,66ffe51,2,routed,33401,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,754774,make signoff from a fresh clone: layouts byte for byte as in release-1.2; 1.0 and 1.1 SIGNOFF PASS; 1.2 SIGNOFF FAIL on mutants alone (25 of 30); every own check passes; early-slot-marker fails (DR-40); 6249 s
+place-2.0,0828c01,4,placed,40563,2803.20 x 1871.10,53.00,0.386,0.000,,0,0,658947,release 2.0 at N_CAND 4 with 14 macros and 336 spare cells: floorplan check passes; global route with no edge short of tracks; setup +0.646 after the tree and +0.703 at global route
+first-pass-2.0,0828c01,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895698,make signoff: timing in every mode at slow and fast; IR 0.256% at 40.15 mW; DRC and LVS pass; fails: RTL read of the assertion enable and the X-check bench's ID (fixed at 8f794e2); die area against 1.x's lock; record of 1.0's figures; every other own check passes; 3462 s
+early-slot-marker-2.0,0828c01,4,rtl,,,,,,,,,,seven early slot marker runs (gaps 13 to 0 at 30 and 60 kHz; full grids; six records a slot; a switch; override released at the marker) pass on 2.0's RTL; six of them fail on release 1.2's sources
+power-up-2.0,0828c01,4,rtl,,,,,,,,,,full resets and votes from eight random power-up states each: no assertion fires on 2.0's RTL; 9 of 24 fire on release 1.2's (a_cell_spacing at 4 ns)
+releases-1x,961d552,2,routed,33401,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,754774,make releases-1x: releases 1.0 and 1.1 SIGNOFF PASS; 1.2 SIGNOFF FAIL on the mutant draw alone; every own check passes; the early slot marker case fails as listed at that commit; 7229 s
