@@ -180,6 +180,19 @@ POWER_UP_RUNS = full resets votes
 power-up-assertions: vectors
 	tools/power_up_assertions.sh -n $(POWER_UP_SEEDS) $(POWER_UP_RUNS)
 
+# MUTANT 11
+# PDR: the acknowledge synchroniser's output register without its reset differs from the RTL's only before the
+# bus side's first hclk edge out of reset, while the bus state is idle (verification plan, section Mutants)
+MUTANT_PROOF_DIR = build/proofs/read_ack_reset
+.PHONY: mutant-proof
+mutant-proof:
+	@rm -rf $(MUTANT_PROOF_DIR)
+	@mkdir -p $(dir $(MUTANT_PROOF_DIR))
+	@sby -f -d $(MUTANT_PROOF_DIR) tests/proofs/read_ack_reset.sby > $(MUTANT_PROOF_DIR).log 2>&1 || true; \
+	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR).log; then \
+	  echo "MUTANT PROOF PASS: u_ahb.u_read_ack_sync.q never reset differs only before the bus side's first edge"; \
+	else tail -5 $(MUTANT_PROOF_DIR).log; echo "MUTANT PROOF FAIL: see $(MUTANT_PROOF_DIR).log"; exit 1; fi
+
 # RELEASE 1.2 SOURCES
 # Release 1.2's RTL, model and bench: commit 3f4cce6's rtl/, model/ and tb/ with the two ECO patches applied in
 # order, in the build folder. Its bench reads the vectors of build/eco2/vectors/, as it did in that release.
