@@ -29,3 +29,4 @@ first-pass-2.0,0828c01,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,
 early-slot-marker-2.0,0828c01,4,rtl,,,,,,,,,,seven early slot marker runs (gaps 13 to 0 at 30 and 60 kHz; full grids; six records a slot; a switch; override released at the marker) pass on 2.0's RTL; six of them fail on release 1.2's sources
 power-up-2.0,0828c01,4,rtl,,,,,,,,,,full resets and votes from eight random power-up states each: no assertion fires on 2.0's RTL; 9 of 24 fire on release 1.2's (a_cell_spacing at 4 ns)
 releases-1x,961d552,2,routed,33401,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,754774,make releases-1x: releases 1.0 and 1.1 SIGNOFF PASS; 1.2 SIGNOFF FAIL on the mutant draw alone; every own check passes; the early slot marker case fails as listed at that commit; 7229 s
+function-2.0,e7ec039,4,rtl,,,,,,,,,,sign-off's lock design bench coverage and mutants on the frozen RTL: bench and coverage pass; mutants 25 of 30 (bar 26) with survivors 5 9 11 18 24; control draw passes; 632 s of mutants

@@ -84,7 +84,7 @@ another run is named. Release 1.2's figures are in `runs/release_1.2.rst`.
 | No control output unknown after reset | RTL and netlist | failed on the bench's N_CAND 2 ID; fixed at 8f794e2, passes at both levels | reset X-check | met at freeze |
 | RTL assertions from a random power-up state | none fires | 24 runs, none; 9 of 24 fire on release 1.2 | power-up-assertions | met |
 | DRC (main rules), LVS | no marker; match | 0 markers; match | sign-off drc, lvs | met |
-| Mutants caught | 26 of 30 and 14 of 20 | see the verification plan, section Mutants (run `function-2.0`) | sign-off mutants | see below |
+| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and the control draw passed (run `function-2.0`); survivors 5, 9, 11, 18, 24; mutant 11 proved by our own check | sign-off mutants; mutant-proof | open |
 | Coverage | 90% lines and branches | passes | sign-off coverage | met |
 
 ## What is open
@@ -92,6 +92,12 @@ another run is named. Release 1.2's figures are in `runs/release_1.2.rst`.
 - Release 2.0 is not signed off. The second whole run on the frozen commit
   (with `--record`, which renews `runs/signoff.csv`) was still running when
   this work landed; its verdict is not in these notes.
+- Sign-off's mutant draw on release 2.0's RTL is 25 of 30 against 26 (run
+  `function-2.0`), with release 1.2's survivors. Mutant 11 is the tool's
+  (its proof stops at 8 time frames; `make mutant-proof` stands in); mutant
+  5, shown visible at N_CAND 3 by our own proof, needs a better test at
+  N_CAND 4, which is open. The row in `signoff/pending` keeps CI's function
+  run open rather than failed.
 - The die area stands in `signoff/pending`: the locked bounds are release
   1.x's outline, and release 2.0's 5,717,190 um2 comes from the same sizing
   rule at N_CAND 4.
@@ -146,6 +152,7 @@ on the placed DEF and proves the placed netlist equal to the RTL.
 |---|---|
 | `make signoff` | every result from an empty build folder: vectors, layout, worst paths, hand-off views into `build/`, the sign-off run, the own checks, the timing-model check, the early slot marker runs and the power-up assertions |
 | `make releases-1x` | releases 1.0 to 1.2 rebuilt and signed off from commit 961d552, in `build/releases-1x/` |
+| `make mutant-proof` | the PDR proof that stands in for sign-off's on mutant 11 |
 | `make early-slot-marker`, `make early-slot-marker-1.2` | the seven early-marker runs on this RTL; on release 1.2's sources (fails) |
 | `make power-up-assertions`, `make power-up-assertions-1.2` | assertions from random power-up states on this RTL; on release 1.2's (fails) |
 | `make synth`, `make place`, `make final` | synthesis; floorplan, placement, scan and spares; clock tree, routing, fill, GDS |
