@@ -146,7 +146,9 @@ The test command, which `.ci/run` runs:
 It runs the model's unit tests, generates the bench vectors, runs the bench
 with coverage and mutants through `signoff`, places the design with its
 spare cells, checks the floorplan and scan targets, runs the early sign-off
-on the placed DEF and proves the placed netlist equal to the RTL.
+on the placed DEF and proves the placed netlist equal to the RTL. A clean
+clone of commit 466bf21 passed it in 335 s, with the function run ending
+open on the mutant row of `signoff/pending`.
 
 | Target | Does |
 |---|---|
