@@ -148,17 +148,17 @@ include signoff/checks.mk
 include handoff/handoff.mk
 # LANDING CHECK
 # the model, the bench with coverage and mutants, the placed design, the early sign-off and equivalence
-ci: model-test function check-floorplan early equivalence
+ci: model-test function mutant-proof check-floorplan early equivalence
 
 # SIGN-OFF
 # Every result from an empty build folder: vectors, layout, the worst paths, the hand-off views (into build/ only),
 # the sign-off tool's run, then the project's own checks, which read its parasitics and drop files, the
-# timing-model check, the early slot marker case and the power-up assertions. The checks run whatever the
+# timing-model check, the early slot marker case, the power-up assertions and the mutant proofs. The checks run whatever the
 # verdict; the target fails if any part fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: vectors final paths handoff
 	verdict=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || verdict=$$?; \
-	$(MAKE) --no-print-directory -k checks check-timing-model early-slot-marker power-up-assertions && exit $$verdict
+	$(MAKE) --no-print-directory -k checks check-timing-model early-slot-marker power-up-assertions mutant-proof && exit $$verdict
 
 # EARLY SLOT MARKER
 # Slot markers 13 down to 0 idle cycles after symbol 13 (interface specification, section Statistics and
@@ -180,18 +180,28 @@ POWER_UP_RUNS = full resets votes
 power-up-assertions: vectors
 	tools/power_up_assertions.sh -n $(POWER_UP_SEEDS) $(POWER_UP_RUNS)
 
-# MUTANT 11
-# PDR: the acknowledge synchroniser's output register without its reset differs from the RTL's only before the
-# bus side's first hclk edge out of reset, while the bus state is idle (verification plan, section Mutants)
-MUTANT_PROOF_DIR = build/proofs/read_ack_reset
+# MUTANT PROOFS
+# PDR on the survivors that no input shows (verification plan, section Mutants). Mutant 11: the acknowledge
+# synchroniser's output register without its reset differs only before the bus side's first hclk edge out of
+# reset. Mutant 5: the front end's request_second read inverted changes nothing that leaves the request block at
+# N_CAND 4; the same proof at N_CAND 3 must find a difference.
+MUTANT_PROOF_DIR = build/proofs
 .PHONY: mutant-proof
 mutant-proof:
-	@rm -rf $(MUTANT_PROOF_DIR)
-	@mkdir -p $(dir $(MUTANT_PROOF_DIR))
-	@sby -f -d $(MUTANT_PROOF_DIR) tests/proofs/read_ack_reset.sby > $(MUTANT_PROOF_DIR).log 2>&1 || true; \
-	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR).log; then \
+	@rm -rf $(MUTANT_PROOF_DIR)/read_ack_reset* $(MUTANT_PROOF_DIR)/request_second*
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@sby -f -d $(MUTANT_PROOF_DIR)/read_ack_reset tests/proofs/read_ack_reset.sby > $(MUTANT_PROOF_DIR)/read_ack_reset.log 2>&1 || true; \
+	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/read_ack_reset.log; then \
 	  echo "MUTANT PROOF PASS: u_ahb.u_read_ack_sync.q never reset differs only before the bus side's first edge"; \
-	else tail -5 $(MUTANT_PROOF_DIR).log; echo "MUTANT PROOF FAIL: see $(MUTANT_PROOF_DIR).log"; exit 1; fi
+	else tail -5 $(MUTANT_PROOF_DIR)/read_ack_reset.log; echo "MUTANT PROOF FAIL: see $(MUTANT_PROOF_DIR)/read_ack_reset.log"; exit 1; fi
+	@for task in ncand4 ncand3; do \
+	  sby -f -d $(MUTANT_PROOF_DIR)/request_second_$$task tests/proofs/request_second.sby $$task \
+	    > $(MUTANT_PROOF_DIR)/request_second_$$task.log 2>&1 || true; \
+	done; \
+	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/request_second_ncand4.log && \
+	   grep -q 'DONE (FAIL, rc=0)' $(MUTANT_PROOF_DIR)/request_second_ncand3.log; then \
+	  echo "MUTANT PROOF PASS: u_frontend.request_second inverted is unseen at N_CAND 4 and seen at N_CAND 3"; \
+	else tail -3 $(MUTANT_PROOF_DIR)/request_second_*.log; echo "MUTANT PROOF FAIL: see $(MUTANT_PROOF_DIR)/request_second_*.log"; exit 1; fi
 
 # RELEASE 1.2 SOURCES
 # Release 1.2's RTL, model and bench: commit 3f4cce6's rtl/, model/ and tb/ with the two ECO patches applied in
