@@ -248,9 +248,10 @@ DR-45 re_sym_start after symbol 13 without a slot marker    medium   specificati
 DR-46 A 60 kHz pulse that waits one slot: the text still    medium   specification: pulse slot p (n+1 or n+2); geometry,  +test=numerology (odd-slot rule at         closed
       put the geometry change at n+2 and took x from n+1             n_s from slot p's x and references at p+1; SLOT_SET  60 kHz)
                                                                      wins at the same marker
-DR-47 No edge was given for ``nsb_switch``                  low      specification: out of its register at edge j+4 of    the bench takes the pulse within 8 cycles  open
-                                                                     the marker's edge j, sampled at j+5                  of the marker; the exact edge is not
-                                                                                                                          checked
+DR-47 No edge was given for ``nsb_switch``                  low      specification: out of its register at edge j+4 of    +test=numerology: the bench takes each     closed
+                                                                     the marker's edge j, sampled at j+5                  pulse at exactly edge j+5 and fails at
+                                                                                                                          j+4 or j+6 (seen with the bench's delay
+                                                                                                                          set to 4 and to 6)
 DR-48 "Cells written from index 0 up to the last complete   low      specification: per symbol received, PRB 0 up to its  none: the model and RTL keep a count per   closed
       PRB" contradicts a cut symbol's unwritten cells                last complete PRB                                    symbol; no run reads a cut symbol's cells
 DR-49 The fold rule was spliced into a bullet about the     low      specification: Fold is its own paragraph             reading of the text                        closed

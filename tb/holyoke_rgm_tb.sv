@@ -7,6 +7,7 @@ module holyoke_rgm_tb;
 
   // Interface specification, sections Parameters, Clocks and resets, Statistics and records
   localparam int  TAG_LAT = 16;
+  localparam int  NSB_DELAY = 5;               // nsb_switch leaves its register at marker edge j+4
   localparam int  RECORD_BOUND_CYCLES = 8192;
   localparam real DEFAULT_PERIOD_NS = 8.138;
   localparam real HCLK_PERIOD_NS = 20.0;
@@ -31,7 +32,6 @@ module holyoke_rgm_tb;
   localparam int  AHB_WAIT_LIMIT = 1000;
   localparam int  END_LIMIT_CYCLES = 32768;
   localparam int  QUIET_CYCLES = 256;
-  localparam int  NSB_MAX_DELAY = 8;
   localparam int  MBIST_START_CYCLES = 8;
   localparam int  MBIST_FALL_CYCLES = 16;
   localparam int  MBIST_LIMIT_CYCLES = 16384;
@@ -1608,9 +1608,9 @@ module holyoke_rgm_tb;
         return;
       end
       if (nsb_expected.size() > 0 && nsb_expected[0].slot < slot_marker_edges.size()
-          && sample_edge > slot_marker_edges[nsb_expected[0].slot] + longint'(NSB_MAX_DELAY)) begin
-        fail("nsb", $sformatf("clk_smp edge %0d: no nsb_switch pulse within %0d cycles of slot marker %0d (edge %0d), expected by nsb.txt line %0d",
-                              sample_edge, NSB_MAX_DELAY, nsb_expected[0].slot, slot_marker_edges[nsb_expected[0].slot], nsb_expected[0].line));
+          && sample_edge >= slot_marker_edges[nsb_expected[0].slot] + longint'(NSB_DELAY)) begin
+        fail("nsb", $sformatf("clk_smp edge %0d: no nsb_switch pulse %0d cycles after slot marker %0d (edge %0d), expected by nsb.txt line %0d",
+                              sample_edge, NSB_DELAY, nsb_expected[0].slot, slot_marker_edges[nsb_expected[0].slot], nsb_expected[0].line));
       end
       return;
     end
@@ -1631,8 +1631,8 @@ module holyoke_rgm_tb;
     end
     expected = nsb_expected.pop_front();
     delay = int'(sample_edge - slot_marker_edges[slot]);
-    if (delay > NSB_MAX_DELAY) begin
-      fail("nsb", $sformatf("clk_smp edge %0d: nsb_switch pulse %0d cycles after slot marker %0d, bound %0d (nsb.txt line %0d)", sample_edge, delay, slot, NSB_MAX_DELAY, expected.line));
+    if (delay != NSB_DELAY) begin
+      fail("nsb", $sformatf("clk_smp edge %0d: nsb_switch pulse %0d cycles after slot marker %0d, expected %0d (nsb.txt line %0d)", sample_edge, delay, slot, NSB_DELAY, expected.line));
       return;
     end
     if (nsb_mu !== expected.mu) begin
