@@ -30,3 +30,5 @@ early-slot-marker-2.0,0828c01,4,rtl,,,,,,,,,,seven early slot marker runs (gaps 
 power-up-2.0,0828c01,4,rtl,,,,,,,,,,full resets and votes from eight random power-up states each: no assertion fires on 2.0's RTL; 9 of 24 fire on release 1.2's (a_cell_spacing at 4 ns)
 releases-1x,961d552,2,routed,33401,2655.84 x 1776.60,53.00,0.635,0.000,0.059,0,0,754774,make releases-1x: releases 1.0 and 1.1 SIGNOFF PASS; 1.2 SIGNOFF FAIL on the mutant draw alone; every own check passes; the early slot marker case fails as listed at that commit; 7229 s
 function-2.0,e7ec039,4,rtl,,,,,,,,,,sign-off's lock design bench coverage and mutants on the frozen RTL: bench and coverage pass; mutants 25 of 30 (bar 26) with survivors 5 9 11 18 24; control draw passes; 632 s of mutants
+signoff-2.0,54c0344,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff --record on the frozen RTL: same layout and figures as first-pass-2.0; SIGNOFF FAIL on goals alone (pending row keyed die_area_um2 while the item is die_area_um2/max; fixed at f5e8a6e); mutants open (25 of 30); every own check passes; runs/signoff.csv renewed; 3430 s
+mutant-proof-2.0,c17a000,4,rtl,,,,,,,,,,PDR on the front end: mutant 5 (request_second inverted) changes nothing that leaves the request block at N_CAND 4 (112 s) and is seen at N_CAND 3 (step 19 in 3 s); with the inverter taken out N_CAND 3 passes (one-off)

@@ -1,0 +1,77 @@
+Sign-off of release 2.0's frozen commit
+=======================================
+
+Run ``signoff-2.0`` was ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+clone of commit 54c0344 (RTL, constraints and flow as at the freeze, commit
+8f794e2), in a clean environment. It took 3,430 s. The layout is the same as
+run ``first-pass-2.0``'s, figure for figure: 40,563 cells, setup +0.702 ns,
+hold +0.066 ns, 40.15 mW. The run renewed ``runs/signoff.csv``, which had
+held release 1.0's figures.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 279 s
+   PASS  ir           2 of 2 items passed, 742 s
+   OPEN  mutants      1 of 2 items passed, 800 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  lvs          12 of 12 items passed, 1244 s
+   PASS  rtl          7 of 7 items passed, 1245 s
+           note: not a full proof: 449 of 25232 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 1294 s
+   FAIL  goals        5 of 7 items passed, 0 s
+           fail die_area_um2/max: 5.7172e+06 (at most 5.22e+06)
+           fail pending/die_area_um2: nothing fails under the pending row holyoke_rgm:goals:die_area_um2: remove the row
+   PASS  faults       11 of 11 items passed, 969 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL holyoke_rgm (not signed off): 28 passed; failed: goals; open: mutants
+
+The own checks that follow the tool's run all passed: clock, hold buffers,
+clock drop, scan flush (8 chains), reset X-check at both levels, MBIST on
+the netlist, the timing-model check, the seven early slot marker runs and
+the power-up assertions.
+
+Causes and fixes
+----------------
+
+* Goals. The die area fails against release 1.x's locked outline, as
+  expected, but the row in ``signoff/pending`` was keyed
+  ``goals:die_area_um2`` while the item is ``die_area_um2/max``, so the row
+  matched nothing and the failure counted. The key now names the item
+  (commit f5e8a6e). A run of ``--only bench,placement,goals`` on the same
+  layout then gave ``OPEN goals`` with the row's reason.
+* Mutants. The draw and its survivors are those of run ``function-2.0``.
+  For mutant 5 the open question was whether a better bench run could catch it at
+  N_CAND 4. Reading the tool's mutated netlist answered it: the tool inverts
+  the register's output at every reader, the register's own hold path
+  included, so the register toggles in each cycle of a request round
+  before the one cycle that reads it. With N_CAND - 1 such cycles, the read
+  is the RTL's value at every even N_CAND. A PDR proof on the front end
+  (``tests/proofs/request_second.sby``, commit c17a000) shows that nothing
+  leaving the request block changes at N_CAND 4 (112 s) and finds the
+  difference at N_CAND 3 (step 19). The tool's own proof of mutant 5 left
+  an empty log and counted it a survivor. The row in ``signoff/pending``
+  now says this, and ``make mutant-proof`` runs in CI and after ``make
+  signoff``.
+
+Figures
+-------
+
+================================ ===================== ===================
+Figure                           runs/signoff.csv       signoff-2.0
+                                 before (release 1.0)
+================================ ===================== ===================
+synth_cells                      33,301                40,563
+die_area_um2                     5,166,570             5,717,190
+cell_area_um2                    751,853               895,699
+power_mw                         35.01                 40.15
+setup_slack_ns                   0.635                 0.702
+hold_slack_ns                    0.059                 0.066
+timed_endpoints                  47,383                54,180
+wire_length_um                   2,820,980             3,318,850
+================================ ===================== ===================
+
+Not checked in this run: the kit's extra DRC rules and density rules
+(density is not set, and the layout has filler cells and no metal fill).

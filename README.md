@@ -37,8 +37,11 @@ front end) and spare cells for metal-only ECOs. The first full pass (run
 `first-pass-2.0`, `runs/first_pass_2_0.rst`) met timing in every mode at slow
 and fast, IR drop, DRC and LVS; its failures were two RTL and bench faults
 fixed at the freeze, the die area against the locked outline of release 1.x,
-and the record of release 1.0's figures. A second whole run on the frozen
-commit, with `--record`, had not ended when these notes were written.
+and the record of release 1.0's figures. The whole run on the frozen
+commit (run `signoff-2.0`, `runs/signoff_2_0.rst`) gave the same layout and
+figures, renewed `runs/signoff.csv`, and ended SIGNOFF FAIL on one fault of
+our own, a `signoff/pending` key that did not match the die-area item
+(fixed), with the mutant draw open; every own check passed.
 
 ## Ports and modes
 
@@ -59,7 +62,8 @@ commit, with `--record`, had not ended when these notes were written.
 
 Figures are from run `first-pass-2.0` (`make signoff` at commit 0828c01,
 whose netlist the frozen commit 8f794e2 keeps cell for cell), except where
-another run is named. Release 1.2's figures are in `runs/release_1.2.rst`.
+another run is named. Run `signoff-2.0` on the frozen RTL gave the same
+figures. Release 1.2's figures are in `runs/release_1.2.rst`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -84,28 +88,30 @@ another run is named. Release 1.2's figures are in `runs/release_1.2.rst`.
 | No control output unknown after reset | RTL and netlist | failed on the bench's N_CAND 2 ID; fixed at 8f794e2, passes at both levels | reset X-check | met at freeze |
 | RTL assertions from a random power-up state | none fires | 24 runs, none; 9 of 24 fire on release 1.2 | power-up-assertions | met |
 | DRC (main rules), LVS | no marker; match | 0 markers; match | sign-off drc, lvs | met |
-| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and the control draw passed (run `function-2.0`); survivors 5, 9, 11, 18, 24; mutant 11 proved by our own check | sign-off mutants; mutant-proof | open |
+| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and the control draw passed (runs `function-2.0`, `signoff-2.0`); survivors 5, 9, 11, 18, 24; 5 and 11 proved unseen by our own proofs | sign-off mutants; mutant-proof | open (tool) |
 | Coverage | 90% lines and branches | passes | sign-off coverage | met |
 
 ## What is open
 
-- Release 2.0 is not signed off. The second whole run on the frozen commit
-  (with `--record`, which renews `runs/signoff.csv`) was still running when
-  this work landed; its verdict is not in these notes.
-- Sign-off's mutant draw on release 2.0's RTL is 25 of 30 against 26 (run
-  `function-2.0`), with release 1.2's survivors. Mutant 11 is the tool's
-  (its proof stops at 8 time frames; `make mutant-proof` stands in); mutant
-  5, shown visible at N_CAND 3 by our own proof, needs a better test at
-  N_CAND 4, which is open. The row in `signoff/pending` keeps CI's function
-  run open rather than failed.
+- Release 2.0 is not signed off: the die area and the mutant draw stand in
+  `signoff/pending`.
+- Sign-off's mutant draw on release 2.0's RTL is 25 of 30 against 26 (runs
+  `function-2.0` and `signoff-2.0`), with release 1.2's survivors. The
+  tool's proofs of mutants 5 and 11 end undecided, though neither changes
+  an output, so the row is marked as the tool's. `make mutant-proof` proves
+  both with PDR. Mutant 5 (`request_second` inverted) toggles in the
+  inverted hold path N_CAND - 1 times before its one read, so it is unseen
+  at every even N_CAND; the proof passes at N_CAND 4 and fails at N_CAND 3,
+  so no better bench run exists for it. Mutants 9, 18 and 24 are argued in
+  the verification plan, not proved on release 2.0.
 - The die area stands in `signoff/pending`: the locked bounds are release
   1.x's outline, and release 2.0's 5,717,190 um2 comes from the same sizing
   rule at N_CAND 4.
 - Design review DR-44 (references made for the wrong slot number or IDs are
   flagged valid after a SLOT_SET load, a counted missed marker or an ID
-  change) is specified and open for a later release; DR-47 (the exact edge
-  of `nsb_switch`) is specified, and the bench bounds it only within 8
-  cycles.
+  change) is specified and open for a later release. DR-47 is closed: the
+  bench takes each `nsb_switch` pulse at exactly edge j+5 of its slot
+  marker.
 - Release 2.0's views, hand-off and release follow in a later job; `make
   handoff` builds its views into `build/handoff/` only.
 - The kit's extra DRC rules and density rules were not run on release 2.0.
@@ -146,15 +152,15 @@ The test command, which `.ci/run` runs:
 It runs the model's unit tests, generates the bench vectors, runs the bench
 with coverage and mutants through `signoff`, places the design with its
 spare cells, checks the floorplan and scan targets, runs the early sign-off
-on the placed DEF and proves the placed netlist equal to the RTL. A clean
-clone of commit 466bf21 passed it in 335 s, with the function run ending
-open on the mutant row of `signoff/pending`.
+on the placed DEF, runs the mutant proofs and proves the placed netlist
+equal to the RTL. A clean clone of commit 87e2800 passed it in 410 s, with
+the function run ending open on the mutant row of `signoff/pending`.
 
 | Target | Does |
 |---|---|
-| `make signoff` | every result from an empty build folder: vectors, layout, worst paths, hand-off views into `build/`, the sign-off run, the own checks, the timing-model check, the early slot marker runs and the power-up assertions |
+| `make signoff` | every result from an empty build folder: vectors, layout, worst paths, hand-off views into `build/`, the sign-off run, the own checks, the timing-model check, the early slot marker runs, the power-up assertions and the mutant proofs |
 | `make releases-1x` | releases 1.0 to 1.2 rebuilt and signed off from commit 961d552, in `build/releases-1x/` |
-| `make mutant-proof` | the PDR proof that stands in for sign-off's on mutant 11 |
+| `make mutant-proof` | the PDR proofs that stand in for sign-off's on mutants 11 and 5; the latter must fail at N_CAND 3 |
 | `make early-slot-marker`, `make early-slot-marker-1.2` | the seven early-marker runs on this RTL; on release 1.2's sources (fails) |
 | `make power-up-assertions`, `make power-up-assertions-1.2` | assertions from random power-up states on this RTL; on release 1.2's (fails) |
 | `make synth`, `make place`, `make final` | synthesis; floorplan, placement, scan and spares; clock tree, routing, fill, GDS |
