@@ -18,67 +18,39 @@ module request_second_proof (
   input logic [63:0] ref_rd_data
 );
 
-  logic        original_second;
-  logic        mutant_second;
-  logic [21:0] original_leaving;
-  logic [21:0] mutant_leaving;
+  logic [1:0]  second;
+  logic [1:0][21:0] leaving;
 
-  // ORIGINAL
-  rgm_frontend u_original (
-    .clk(clk),
-    .rst_n(rst_n),
-    .re_valid(re_valid),
-    .re_sym_start(re_sym_start),
-    .re_slot_start(re_slot_start),
-    .re_a0_i(re_a0_i),
-    .re_a0_q(re_a0_q),
-    .re_a1_i(re_a1_i),
-    .re_a1_q(re_a1_q),
-    .geom_nprb(geom_nprb),
-    .cfg_dmrs_pos0(cfg_dmrs_pos0),
-    .cfg_dmrs_pos1(cfg_dmrs_pos1),
-    .cfg_corr_thr(cfg_corr_thr),
-    .cfg_energy_shift(cfg_energy_shift),
-    .ref_ok(ref_ok),
-    .ref_rd_data(ref_rd_data),
-    .ref_rd_en(original_leaving[0]),
-    .ref_rd_addr(original_leaving[11:1]),
-    .request_cand(original_leaving[14:12]),
-    .request_bank(original_leaving[15]),
-    .land_valid(original_leaving[18:16]),
-    .land_last(original_leaving[21:19]),
-    .request_second(original_second),
-    .\request_second.i (original_second)
-  );
-
-  // MUTANT
-  // every reader, the register's own hold path included, takes the inverted output
-  rgm_frontend u_mutant (
-    .clk(clk),
-    .rst_n(rst_n),
-    .re_valid(re_valid),
-    .re_sym_start(re_sym_start),
-    .re_slot_start(re_slot_start),
-    .re_a0_i(re_a0_i),
-    .re_a0_q(re_a0_q),
-    .re_a1_i(re_a1_i),
-    .re_a1_q(re_a1_q),
-    .geom_nprb(geom_nprb),
-    .cfg_dmrs_pos0(cfg_dmrs_pos0),
-    .cfg_dmrs_pos1(cfg_dmrs_pos1),
-    .cfg_corr_thr(cfg_corr_thr),
-    .cfg_energy_shift(cfg_energy_shift),
-    .ref_ok(ref_ok),
-    .ref_rd_data(ref_rd_data),
-    .ref_rd_en(mutant_leaving[0]),
-    .ref_rd_addr(mutant_leaving[11:1]),
-    .request_cand(mutant_leaving[14:12]),
-    .request_bank(mutant_leaving[15]),
-    .land_valid(mutant_leaving[18:16]),
-    .land_last(mutant_leaving[21:19]),
-    .request_second(mutant_second),
-    .\request_second.i (~mutant_second)
-  );
+  // ORIGINAL AND MUTANT
+  // copy 0 reads the register as it is; copy 1's readers, its own hold path included, take the inverse
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    rgm_frontend u_frontend (
+      .clk(clk),
+      .rst_n(rst_n),
+      .re_valid(re_valid),
+      .re_sym_start(re_sym_start),
+      .re_slot_start(re_slot_start),
+      .re_a0_i(re_a0_i),
+      .re_a0_q(re_a0_q),
+      .re_a1_i(re_a1_i),
+      .re_a1_q(re_a1_q),
+      .geom_nprb(geom_nprb),
+      .cfg_dmrs_pos0(cfg_dmrs_pos0),
+      .cfg_dmrs_pos1(cfg_dmrs_pos1),
+      .cfg_corr_thr(cfg_corr_thr),
+      .cfg_energy_shift(cfg_energy_shift),
+      .ref_ok(ref_ok),
+      .ref_rd_data(ref_rd_data),
+      .ref_rd_en(leaving[copy][0]),
+      .ref_rd_addr(leaving[copy][11:1]),
+      .request_cand(leaving[copy][14:12]),
+      .request_bank(leaving[copy][15]),
+      .land_valid(leaving[copy][18:16]),
+      .land_last(leaving[copy][21:19]),
+      .request_second(second[copy]),
+      .\request_second.i (second[copy] ^ (copy == 1))
+    );
+  end
 
   // PROPERTY
   // The rest of the front end reads the request block only through the read port, the candidate
@@ -87,7 +59,7 @@ module request_second_proof (
     if ($initstate) begin
       assume (!rst_n);
     end else begin
-      assert (original_leaving == mutant_leaving);
+      assert (leaving[0] == leaving[1]);
     end
   end
 
