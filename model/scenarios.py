@@ -12,8 +12,9 @@ SYM60 = 2192
 SYM60_LONG_CP = 64
 GAP30 = 1108
 GAP60 = 572
-# idle cycles after symbol 13 before an early slot marker: 13 or more leave the ended slot under its own
-# configuration for the tracker (interface specification, section Numerology and slot numbering)
+# idle cycles after symbol 13 before the early slot marker that releases the override; whatever the gap, the
+# ended slot goes to the tracker under its own configuration (interface specification, section Numerology and
+# slot numbering)
 SHORT_SLOT_GAP = 25
 MARK_AT = 200
 RESET_CYCLES = 24

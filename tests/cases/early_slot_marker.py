@@ -59,31 +59,63 @@ def slot_users(nprb, index):
 
 
 # CHECKS OF AN ENDED SLOT
-class EndedSlots:
-    """Reads of each ended slot's status, last cells and record window, made in the next slot."""
+STATUS = ("SLOT", "BANK0", "BANK1", "NUM_COUNTS")
+# a grid bank is readable once its slot has ended
+GRID_AFTER = 320
 
-    def __init__(self, run):
+
+def six_records(run, slot):
+    records = sc.slot_records(run, slot.seq)
+    maps = sum(1 for beat0, _ in records.values() if beat0 >> 62 == rm.KIND_MAP)
+    sc.require(len(records) == 6 and maps == 2, "slot %d gives four USER and two MAP records, got %d and %d"
+               % (slot.seq, len(records), maps))
+
+
+class EndedSlots:
+    """Reads of each ended slot's status, last cells and record window, made in the next slot.
+
+    users(nprb, index) and expect(run, slot) give each slot's users and the check of its records; labels(seq)
+    picks the record windows to read, every used label by default. full_grid reads every cell that the slot
+    wrote and the first one past the geometry in each symbol, in place of ten."""
+
+    def __init__(self, run, users=slot_users, expect=six_records, status=STATUS, labels=None, full_grid=False,
+                 symbol_gap=None):
         self.run = run
         self.reads = sc.Reads(run)
         self.waiting = None
+        self.grid_waiting = None
         self.seqs = []
+        self.users = users
+        self.expect = expect
+        self.status = status
+        self.labels = labels
+        self.full_grid = full_grid
+        self.symbol_gap = symbol_gap
 
     def slot_ended(self, nprb):
         block = self.run.block
         slot = block.slot
-        records = sc.slot_records(self.run, slot.seq)
-        maps = sum(1 for beat0, _ in records.values() if beat0 >> 62 == rm.KIND_MAP)
-        sc.require(len(records) == 6 and maps == 2, "slot %d gives four USER and two MAP records, got %d and %d"
-                   % (slot.seq, len(records), maps))
+        self.expect(self.run, slot)
         self.waiting = (slot.seq, slot.par, block.slot_meta[slot.seq]["end"], nprb)
+        if self.full_grid:
+            self.grid_waiting = self.waiting
         self.seqs.append(slot.seq)
+
+    def queue_grid(self):
+        _, bank, _, nprb = self.grid_waiting
+        self.grid_waiting = None
+        self.reads.grid(bank, [c for sym in range(14) for c in sc.row_cells(sym, range(nprb + 1))])
 
     def queue(self):
         seq, bank, _, nprb = self.waiting
         self.waiting = None
-        sc.read_status(self.run, "SLOT", "BANK0", "BANK1", "NUM_COUNTS")
-        self.reads.grid(bank, sc.row_cells(0, range(3)) + sc.row_cells(13, range(nprb - 7, nprb)))
-        for label in sorted(sc.slot_records(self.run, seq)):
+        if self.grid_waiting is not None:
+            self.queue_grid()
+        sc.read_status(self.run, *self.status)
+        if not self.full_grid:
+            self.reads.grid(bank, sc.row_cells(0, range(3)) + sc.row_cells(13, range(nprb - 7, nprb)))
+        labels = sorted(sc.slot_records(self.run, seq)) if self.labels is None else self.labels(seq)
+        for label in labels:
             self.reads.record(bank, label & 0xFF)
 
     def on_symbol(self, deadline, host):
@@ -91,7 +123,10 @@ class EndedSlots:
             self.run.ahb.wait(marker)
             if host is not None:
                 host(sym)
-            if self.waiting is not None and self.run.markers[marker] >= self.waiting[2] + READ_AFTER:
+            at = self.run.markers[marker]
+            if self.grid_waiting is not None and at >= self.grid_waiting[2] + GRID_AFTER:
+                self.queue_grid()
+            if self.waiting is not None and at >= self.waiting[2] + READ_AFTER:
                 self.queue()
             self.reads.drain(deadline)
         return action
@@ -101,16 +136,19 @@ class EndedSlots:
         host(sym) adds AHB transfers at each symbol's marker."""
         if full:
             cycles = sc.full_rate_cycles(carrier)
+        elif self.symbol_gap is not None:
+            cycles = sc.short_cycles(nprb, self.symbol_gap)
         else:
             cycles = sc.short_cycles(nprb, sc.GAP60 if carrier.mu else sc.GAP30)
         if gap is not None:
             cycles[13] = 12 * nprb + gap
         index = len(self.seqs)
         deadline = self.run.t + sum(cycles[:13]) + 12 * nprb
-        sc.emit_slot(self.run, carrier, nprb, slot_users(nprb, index), cycles=cycles,
+        sc.emit_slot(self.run, carrier, nprb, self.users(nprb, index), cycles=cycles,
                      on_symbol=self.on_symbol(deadline, host))
         sc.require(not self.reads.items, "reads of slot %d done before its bank fills again" % (index - 1))
-        sc.require(self.waiting is None or index == 0, "slot %d read in the slot after it" % (index - 1))
+        sc.require((self.waiting is None and self.grid_waiting is None) or index == 0,
+                   "slot %d read in the slot after it" % (index - 1))
         self.slot_ended(nprb)
 
     def finish(self):
@@ -190,10 +228,10 @@ def run_grid60(run):
 
 
 # OVERRIDE RELEASED AT AN EARLY MARKER
-# After the switch CTRL releases the override, and the commit applies at an early marker. With 13 idle cycles
-# the ended slot is counted under its own configuration, which holds the override; with 12 or fewer the
-# released configuration decides that it is counted (interface specification, section Numerology and slot
-# numbering). The tracker state in SLOT, read in every slot, shows which.
+# After the switch CTRL releases the override, and the commit applies at an early marker. Whatever the gap, the
+# ended slot goes to the tracker under its own configuration, which still holds the override, so only the slots
+# after it count towards arming (interface specification, section Numerology and slot numbering). The tracker
+# state in SLOT, read in every slot, shows this.
 def released_at(gap):
     def run_release(run):
         nprb30, nprb60 = 32, 24
@@ -219,6 +257,197 @@ def released_at(gap):
     return run_release
 
 
+# SCRAMBLING IDS CHANGED AT AN EARLY MARKER
+# Every other slot commits the four candidate IDs rotated by one place and ends with the next gap, so that the
+# new IDs apply at an early marker. The ended slot is counted first and the change then returns the tracker to
+# UNARMED (interface specification, section Numerology and slot numbering). With NUM_M 1 the order shows in
+# SLOT: UNARMED through the slot after the change, ARMED again once that slot is counted. A clear before the
+# count would leave ARMED, no clear at all too. The slot after the change correlates against references made
+# with the old IDs, and the one after it follows the new ones, which the tags and cells show in their cand.
+# This run reads every cell of each ended bank.
+def run_ids(run):
+    nprb = 16
+    carrier = sc.Carrier(ns=0)
+    slot_len = 14 * (12 * nprb + sc.GAP30)
+    sc.start(run, sc.regs(nprb30=nprb, num_m=1, slot_set=0, slot_len=slot_len))
+    checks = EndedSlots(run, full_grid=True)
+    checks.emit(carrier, nprb)
+    checks.emit(carrier, nprb)
+
+    def rotate(turn):
+        def host(sym):
+            if sym == 4:
+                sc.require(run.block.tracker.state == rm.ARMED, "the tracker is armed before the change")
+                for c in range(rm.N_CAND):
+                    run.ahb.write(rm.REG_NID0 + 4 * c, sc.NIDS[(c + turn) % rm.N_CAND])
+                run.ahb.commit()
+                run.ahb.read(rm.REG_NID0)
+        return host
+
+    def unarmed(sym):
+        if sym == 0:
+            sc.require(run.block.tracker.state == rm.UNARMED, "the change returns the tracker to UNARMED")
+
+    # candidates of the occupied cells; a noise PRB can pass by chance
+    def found(turn):
+        tags = run.block.tags[-14 * nprb:]
+        cands = {entry[4] for entry in tags if entry[0] == "T" and entry[3] and entry[4] != rm.CAND_NONE}
+        return cands == {(-turn) % rm.N_CAND, (1 - turn) % rm.N_CAND}
+
+    for turn, gap in enumerate(GAPS, 1):
+        checks.emit(carrier, nprb, gap, host=rotate(turn))
+        sc.require(found(turn - 1), "the slot of the change finds the IDs before it")
+        checks.emit(carrier, nprb, host=unarmed)
+        sc.require(found(turn - 1), "the slot after the change still finds the old IDs")
+    checks.emit(carrier, nprb)
+    sc.require(found(len(GAPS)), "the next slot finds the new IDs")
+    checks.finish()
+
+
+# SWITCH BACK FROM 60 KHZ
+# CTRL keeps the override and flips override_mu, each commit applying at an early marker. A round is two
+# 60 kHz slots and two 30 kHz slots, all four ending with the round's gap: the first 60 kHz slot decides the
+# switch to 30 kHz, the second (odd n_s) gives the pulse, the first 30 kHz slot decides the switch back and the
+# second gives its pulse. Each gap from 13 to 0 has a round. After the round at gap 0 a second one at gap 0
+# decides the switch before an even n_s, so that the pulse waits one slot. The other gaps are left out of that
+# case to keep the run short.
+def run_back60(run):
+    nprb30, nprb60 = 16, 24
+    carrier = sc.Carrier(ns=0)
+    block = run.block
+    slot30 = 14 * (12 * nprb30 + sc.GAP30)
+    sc.start(run, sc.regs(nprb30=nprb30, nprb60=nprb60, slot_set=0, slot_len=slot30))
+    checks = EndedSlots(run)
+
+    def commit_ctrl(value):
+        def host(sym):
+            if sym == 4:
+                run.ahb.write(rm.REG_CTRL, value)
+                run.ahb.commit()
+                run.ahb.read(rm.REG_CTRL)
+        return host
+
+    def expect_pulse(mu):
+        sc.require(block.nsb[-1] == (run.slot_markers - 1, mu), "pulse to mu %d at this slot's marker" % mu)
+
+    def to_30(gap, wait):
+        sc.require(carrier.mu == 1 and block.slot.mu == 0, "a 60 kHz slot comes next")
+        if wait:
+            checks.emit(carrier, nprb60, gap, host=commit_ctrl(0x1))
+            sc.require(block.switch_pending is None, "no switch decided under override_mu 1")
+        checks.emit(carrier, nprb60, gap)
+        sc.require(block.switch_pending == 0, "the switch to 30 kHz is decided")
+        if wait:
+            checks.emit(carrier, nprb60, gap)
+            sc.require(block.switch_log[-1][0] == "wait", "the pulse waits for an odd slot")
+        checks.emit(carrier, nprb60, gap, host=commit_ctrl(0x3))
+        expect_pulse(0)
+        sc.require(block.slot.ns % 2 == 1, "the pulse comes at an odd slot")
+
+    def to_60(gap, commit):
+        sc.require(carrier.mu == 0, "a 30 kHz slot comes next")
+        checks.emit(carrier, nprb30, gap)
+        sc.require(block.slot.mu == 0 and block.slot.nprb == nprb30, "the slot has 30 kHz geometry")
+        sc.require(block.switch_pending == 1, "the switch to 60 kHz is decided")
+        checks.emit(carrier, nprb30, gap, host=commit_ctrl(0x1) if commit else None)
+        expect_pulse(1)
+
+    checks.emit(carrier, nprb30, host=commit_ctrl(0x3))
+    to_60(None, True)
+    for gap in GAPS:
+        waits = gap == 0
+        to_30(gap, False)
+        to_60(gap, not waits)
+        if waits:
+            to_30(gap, True)
+            to_60(gap, True)
+    checks.emit(carrier, nprb60)
+    sc.require(block.slot.mu == 1 and block.slot.nprb == nprb60, "the run ends at 60 kHz")
+    checks.finish()
+
+
+# RECORDS HELD AT AN EARLY MARKER
+# rec_ready falls at symbol 12 of slot A. A and the slot B after it both end with the gap. A's first record is
+# offered and waits through both markers, B's records wait behind it, and when slot C starts A's half is reused:
+# A's offered record completes and its other five are dropped and counted (interface specification, section
+# Statistics and records). rec_ready rises at symbol 3 of C and B's records follow. C is the next gap's A. The
+# symbol gaps are 1,200 cycles, so that B's records are surely out before rec_ready falls again in C.
+# The record windows and BANK0 and BANK1 are not read. The specification bounds the fold only with rec_ready
+# high, so it gives no time at which a held slot's half becomes readable.
+def run_backpressure(run):
+    nprb = 16
+    symbol_gap = 1200
+    carrier = sc.Carrier(ns=0)
+    block = run.block
+    sc.start(run, sc.regs(nprb30=nprb, slot_set=0, slot_len=14 * (12 * nprb + symbol_gap)))
+    checks = EndedSlots(run, status=("SLOT", "NUM_COUNTS", "DROPPED_RECORDS"), labels=lambda seq: (),
+                        symbol_gap=symbol_gap)
+
+    def hold(release):
+        def host(sym):
+            if sym == 3 and release:
+                run.ready(0)
+            if sym == 12:
+                run.ready(2)
+        return host
+
+    def release(sym):
+        if sym == 3:
+            run.ready(0)
+
+    checks.emit(carrier, nprb)
+    for index, gap in enumerate(GAPS):
+        dropped = block.counters["DROPPED_RECORDS"]
+        checks.emit(carrier, nprb, gap, host=hold(index > 0))
+        checks.emit(carrier, nprb, gap)
+        sc.require(block.counters["DROPPED_RECORDS"] == dropped + (5 if index > 0 else 0),
+                   "five records of the slot before dropped at this slot's start")
+    checks.emit(carrier, nprb, host=release)
+    sc.require(block.counters["DROPPED_RECORDS"] == 5 * len(GAPS), "five records dropped for every gap")
+    checks.finish()
+
+
+# LABEL OVERFLOW AT AN EARLY MARKER
+# A checkerboard of 40 PRBs has 280 isolated cells a slot: labels 0 to 254, then 25 cells labeled 255. Every
+# record of the slot carries the overflow flag, the record of label 255 comes last with those 25 cells, and
+# OVERFLOW_CELLS and the bank's overflow flag follow (interface specification, sections Labeling and
+# Statistics and records). The checkerboard's phase alternates, so that the last PRB before the early marker
+# is an overflow cell in one slot and unoccupied in the next, and the marker's own element the other way round.
+OVERFLOW_NPRB = 40
+
+
+def checkerboard_users(nprb, index):
+    cells = [(sym, p) for sym in range(14) for p in range(nprb) if (sym + p + index) % 2 == 0]
+    return [sc.User.cells(cells, sc.NIDS[0])]
+
+
+def overflow_records(run, slot):
+    records = sc.slot_records(run, slot.seq)
+    overflow = records.get(rm.LABEL9_OVF)
+    cells = 14 * OVERFLOW_NPRB // 2 - rm.LABEL_OVF
+    sc.require(len(records) == 256 and overflow is not None and (overflow[0] >> 3) & 0xFFF == cells,
+               "slot %d gives 256 records, the last of label 255 with %d cells" % (slot.seq, cells))
+    sc.require(all((beat0 >> 53) & 1 for beat0, _ in records.values()), "every record has the overflow flag")
+
+
+def run_overflow(run):
+    nprb = OVERFLOW_NPRB
+    carrier = sc.Carrier(ns=0)
+    block = run.block
+    slot_len = 14 * (12 * nprb + sc.GAP30)
+    sc.start(run, sc.regs(nprb30=nprb, slot_set=0, slot_len=slot_len))
+    checks = EndedSlots(run, users=checkerboard_users, expect=overflow_records,
+                        status=STATUS + ("OVERFLOW_CELLS", "FIND_ERRORS"), labels=lambda seq: (0, 1, 254, 255))
+    checks.emit(carrier, nprb)
+    for gap in GAPS:
+        checks.emit(carrier, nprb, gap)
+    checks.emit(carrier, nprb)
+    cells = 14 * nprb // 2 - rm.LABEL_OVF
+    sc.require(block.counters["OVERFLOW_CELLS"] == cells * (len(GAPS) + 2), "every slot overflows")
+    sc.require(block.counters["FIND_ERRORS"] == 0, "no find error in a checkerboard")
+    checks.finish()
+
+
 # VECTORS
 RUNS = {
     NAME: (run_early_slot_marker, 71),
@@ -228,6 +457,10 @@ RUNS = {
     NAME + "_release13": (released_at(13), 75),
     NAME + "_release12": (released_at(12), 76),
     NAME + "_release0": (released_at(0), 77),
+    NAME + "_ids": (run_ids, 78),
+    NAME + "_back60": (run_back60, 79),
+    NAME + "_backpressure": (run_backpressure, 80),
+    NAME + "_overflow": (run_overflow, 81),
 }
 for name, (scenario, seed) in RUNS.items():
     sc.RUNS[name] = scenario
