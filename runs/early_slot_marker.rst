@@ -44,10 +44,53 @@ slot end that follows sets ``fold_pending`` on that half. The ended slot's
 half is never folded, and the new one is folded at once, before any cell of
 it has arrived.
 
-Fix. None has landed. The slot end must mark the half of the slot that
+Fix. None landed in releases 1.0 to 1.2. The slot end must mark the half of the slot that
 ended, whatever the order in which the two signals arrive, for example by
 carrying the ended slot's parity with ``fe_slot_end``. Releases 1.0 to 1.2
 stay as they are, and the case stands open as design review DR-40.
 
 Not checked: 60 kHz slots, the full 273-PRB grid, slots with several
 records, tags after the first miss, and gap 0 in the kept run.
+
+Release 2.0
+-----------
+
+Release 2.0's RTL carries the ended slot's parity with the slot end, so the
+end marks the half of the slot that ended whatever the order of the two
+signals, and the tracker keeps the ended slot's configuration (design review
+DR-40 and DR-41). The case grew in two steps.
+
+* Run ``early-slot-marker-2.0`` (commit 0828c01): seven runs, adding 60 kHz,
+  the full 273-PRB grid at both spacings, six records a slot, a 30 to 60 kHz
+  switch, gap 0 and the override released at the marker. All seven pass on
+  release 2.0's RTL, and six fail on release 1.2's sources.
+* Run ``early-slot-marker-2.0b`` (commit f428157): four more
+  runs, each over gaps 13 down to 0. They cover an ID change applied at the
+  marker, a 60 to 30 kHz switch, ``rec_ready`` held low across two early
+  markers, and label overflow. One of them reads every written cell of each
+  ended bank. All eleven pass on release 2.0's RTL in 38.5 s of simulation,
+  and ten of eleven fail on release 1.2's sources.
+
+.. code-block:: text
+
+   test=early_slot_marker_ids       PASS        4.5
+   test=early_slot_marker_back60    PASS        5.6
+   test=early_slot_marker_backpressure PASS        2.9
+   test=early_slot_marker_overflow  PASS        1.9
+
+Each of the four was seen to fail on vectors from a broken copy of the
+model. The copies had no tracker clear on an ID change, the 60 to 30 kHz slot
+number halved, the held record dropped, and no overflow flag.
+
+============================== ================== ==================
+Runs                           Release 2.0 RTL    Release 1.2 sources
+============================== ================== ==================
+first seven (2.0)              7 pass             6 fail
+all eleven (2.0b)              11 pass            10 fail
+============================== ================== ==================
+
+Not checked: an NPRB or DMRS-position change at an early marker, the
+waiting 60 kHz pulse at gaps other than 0, and the record windows of a held
+slot. The interface specification gives no time for the last of these with
+``rec_ready`` low.
+

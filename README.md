@@ -70,7 +70,7 @@ figures. Release 1.2's figures are in `runs/release_1.2.rst`.
 | Tag latency, constant | at most 20 cycles, one value | 16 cycles in every run; N_CAND 2, 4 and 6 | bench; bench-ncand | met |
 | Record latency | at most 8,192 cycles | 3,031 cycles worst in the bench | bench | met |
 | Missed PRBs at full rate | 0 | 0 | bench | met |
-| Slot marker after any gap (DR-40) | every gap, none included, as usual | 7 runs pass: gaps 13 to 0 at 30 and 60 kHz, full grids, six records a slot, a switch; 6 of them fail on release 1.2 | early-slot-marker | met |
+| Slot marker after any gap (DR-40) | every gap, none included, as usual | 11 runs pass: gaps 13 to 0 at 30 and 60 kHz, full grids, six records a slot, switches both ways, ID changes, rec_ready low, label overflow; 10 of them fail on release 1.2 | early-slot-marker | met |
 | Cells | about 30,000, at the planned N_CAND 4 | 40,563 (the corrected estimate), plus 336 spare cells | synthesis | corrected |
 | Outline | 3:2, 53% at the start | 2,903.04 x 1,969.38 um, 53.00% | floorplan check | met |
 | Die area (locked goal) | 5,110,000 to 5,220,000 um2 (release 1.x's outline) | 5,717,190 um2 | sign-off goals | open: lock is 1.x's |
@@ -124,9 +124,12 @@ Known limits and weaknesses:
   power-up assertion check therefore covers the power-up window and the
   reset, not the traffic after it. Sign-off's gate-level runs from random
   starts pass.
-- The early slot marker runs read ten cells of each ended bank, not all; an
-  ID or NPRB change at an early marker, a 60 to 30 kHz switch, `rec_ready`
-  held low and label overflow at an early marker are not in a run.
+- An NPRB or DMRS-position change at an early marker is not in a run, and
+  the 60 kHz pulse that waits for an odd slot runs at gap 0 only.
+- The interface specification gives no time at which a slot's record half
+  becomes readable over AHB while `rec_ready` is low and an earlier slot's
+  records wait; no run reads those windows, and the model takes 8,192
+  cycles.
 - The bus-release scenario leaves out a COMMIT sent at h+2 (written at h+3,
   where the outcome is not specified); release 1.2's draw held it.
 - The bench accepts either answer at the edges that the specification lets
@@ -161,7 +164,7 @@ the function run ending open on the mutant row of `signoff/pending`.
 | `make signoff` | every result from an empty build folder: vectors, layout, worst paths, hand-off views into `build/`, the sign-off run, the own checks, the timing-model check, the early slot marker runs, the power-up assertions and the mutant proofs |
 | `make releases-1x` | releases 1.0 to 1.2 rebuilt and signed off from commit 961d552, in `build/releases-1x/` |
 | `make mutant-proof` | the PDR proofs that stand in for sign-off's on mutants 11 and 5; the latter must fail at N_CAND 3 |
-| `make early-slot-marker`, `make early-slot-marker-1.2` | the seven early-marker runs on this RTL; on release 1.2's sources (fails) |
+| `make early-slot-marker`, `make early-slot-marker-1.2` | the eleven early-marker runs on this RTL; on release 1.2's sources (fails) |
 | `make power-up-assertions`, `make power-up-assertions-1.2` | assertions from random power-up states on this RTL; on release 1.2's (fails) |
 | `make synth`, `make place`, `make final` | synthesis; floorplan, placement, scan and spares; clock tree, routing, fill, GDS |
 | `make check-floorplan`, `make early`, `make equivalence` | the floorplan and scan targets; the early sign-off; placed netlist against the RTL |
