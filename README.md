@@ -68,7 +68,7 @@ figures. Release 1.2's figures are in `runs/release_1.2.rst`.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Tag latency, constant | at most 20 cycles, one value | 16 cycles in every run; N_CAND 2, 4 and 6 | bench; bench-ncand | met |
-| Record latency | at most 8,192 cycles | 3,031 cycles worst in the bench | bench | met |
+| Record latency | at most 8,192 cycles | 3,031 cycles worst in the bench; 3,680 in the early-marker overflow run (run early-slot-marker-2.0b) | bench | met |
 | Missed PRBs at full rate | 0 | 0 | bench | met |
 | Slot marker after any gap (DR-40) | every gap, none included, as usual | 11 runs pass: gaps 13 to 0 at 30 and 60 kHz, full grids, six records a slot, switches both ways, ID changes, rec_ready low, label overflow; 10 of them fail on release 1.2 | early-slot-marker | met |
 | Cells | about 30,000, at the planned N_CAND 4 | 40,563 (the corrected estimate), plus 336 spare cells | synthesis | corrected |
