@@ -2,20 +2,20 @@ name,figure,value
 holyoke_rgm,bench_missed_prbs,0
 holyoke_rgm,bench_record_latency_cycles,3031
 holyoke_rgm,bench_tag_latency_cycles,16
-holyoke_rgm,cell_area_um2,751853
-holyoke_rgm,core_area_um2,4.71837e+06
-holyoke_rgm,die_area_um2,5.16657e+06
-holyoke_rgm,excepted_endpoints,4238
+holyoke_rgm,cell_area_um2,895699
+holyoke_rgm,core_area_um2,5.24507e+06
+holyoke_rgm,die_area_um2,5.71719e+06
+holyoke_rgm,excepted_endpoints,4626
 holyoke_rgm,exceptions,39
-holyoke_rgm,hold_slack_ns,0.058797
+holyoke_rgm,hold_slack_ns,0.066467
 holyoke_rgm,max_delays_ns,8
 holyoke_rgm,period_ns,8.138
-holyoke_rgm,power_mw,35.0096
-holyoke_rgm,setup_slack_ns,0.634957
-holyoke_rgm,synth_cells,33301
+holyoke_rgm,power_mw,40.1503
+holyoke_rgm,setup_slack_ns,0.702451
+holyoke_rgm,synth_cells,40563
 holyoke_rgm,tag_latency_spread_cycles,0
-holyoke_rgm,timed_endpoints,47383
-holyoke_rgm,wire_length_um,2.82098e+06
+holyoke_rgm,timed_endpoints,54180
+holyoke_rgm,wire_length_um,3.31885e+06
 holyoke_rgm-eco,bench_missed_prbs,0
 holyoke_rgm-eco,bench_record_latency_cycles,3031
 holyoke_rgm-eco,bench_tag_latency_cycles,16

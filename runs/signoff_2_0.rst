@@ -73,5 +73,37 @@ timed_endpoints                  47,383                54,180
 wire_length_um                   2,820,980             3,318,850
 ================================ ===================== ===================
 
-Not checked in this run: the kit's extra DRC rules and density rules
+Second run
+----------
+
+Run ``signoff-2.0b`` was the same command on a clean clone of commit
+87e2800, with the pending key fixed, the mutant-5 proof in ``make
+mutant-proof`` and the bench's exact ``nsb_switch`` edge. It took 3,707 s.
+Its final DEF is byte for byte that of ``signoff-2.0`` (sha256 7efec2ade618),
+and every figure is the same.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 911 s
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail die_area_um2/max: 5.7172e+06 (at most 5.22e+06) [open: 5,717,190 um2 ...]
+   PASS  faults       11 of 11 items passed, 1038 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN holyoke_rgm (not signed off): 28 passed; open: mutants, goals
+   MUTANT PROOF PASS: u_ahb.u_read_ack_sync.q never reset differs only before the bus side's first edge
+   MUTANT PROOF PASS: u_frontend.request_second inverted is unseen at N_CAND 4 and seen at N_CAND 3
+
+Every own check passed, and ``make signoff`` ended with status 0. The
+``runs/signoff.csv`` in the repository is this run's.
+
+============================== ================ ================
+Check                          signoff-2.0      signoff-2.0b
+============================== ================ ================
+verdict                        FAIL             OPEN
+goals                          FAIL (row key)   OPEN (die area)
+mutants                        OPEN             OPEN
+own checks                     pass             pass
+============================== ================ ================
+
+Not checked in either run: the kit's extra DRC rules and density rules
 (density is not set, and the layout has filler cells and no metal fill).

@@ -37,11 +37,13 @@ front end) and spare cells for metal-only ECOs. The first full pass (run
 `first-pass-2.0`, `runs/first_pass_2_0.rst`) met timing in every mode at slow
 and fast, IR drop, DRC and LVS; its failures were two RTL and bench faults
 fixed at the freeze, the die area against the locked outline of release 1.x,
-and the record of release 1.0's figures. The whole run on the frozen
-commit (run `signoff-2.0`, `runs/signoff_2_0.rst`) gave the same layout and
-figures, renewed `runs/signoff.csv`, and ended SIGNOFF FAIL on one fault of
-our own, a `signoff/pending` key that did not match the die-area item
-(fixed), with the mutant draw open; every own check passed.
+and the record of release 1.0's figures. Two whole runs on the frozen RTL
+followed (`runs/signoff_2_0.rst`). Run `signoff-2.0` gave the same layout
+and figures and failed only on a `signoff/pending` key that did not match
+the die-area item. Run `signoff-2.0b` (commit 87e2800, 3,707 s), with the
+key fixed, ended **SIGNOFF OPEN**: the die area and the mutant draw are
+open, and every other check and every own check passed. `runs/signoff.csv`
+is from that run.
 
 ## Ports and modes
 
@@ -62,8 +64,8 @@ our own, a `signoff/pending` key that did not match the die-area item
 
 Figures are from run `first-pass-2.0` (`make signoff` at commit 0828c01,
 whose netlist the frozen commit 8f794e2 keeps cell for cell), except where
-another run is named. Run `signoff-2.0` on the frozen RTL gave the same
-figures. Release 1.2's figures are in `runs/release_1.2.rst`.
+another run is named. Runs `signoff-2.0` and `signoff-2.0b` on the frozen
+RTL gave the same figures, from a byte-identical final DEF. Release 1.2's figures are in `runs/release_1.2.rst`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
