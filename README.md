@@ -98,7 +98,7 @@ RTL gave the same figures, from a byte-identical final DEF. Release 1.2's figure
 - Release 2.0 is not signed off: the die area and the mutant draw stand in
   `signoff/pending`.
 - Sign-off's mutant draw on release 2.0's RTL is 25 of 30 against 26 (runs
-  `function-2.0` and `signoff-2.0`), with release 1.2's survivors. The
+  `function-2.0`, `signoff-2.0` and `signoff-2.0b`), with release 1.2's survivors. The
   tool's proofs of mutants 5 and 11 end undecided, though neither changes
   an output, so the row is marked as the tool's. `make mutant-proof` proves
   both with PDR. Mutant 5 (`request_second` inverted) toggles in the
@@ -116,7 +116,10 @@ RTL gave the same figures, from a byte-identical final DEF. Release 1.2's figure
   marker.
 - Release 2.0's views, hand-off and release follow in a later job; `make
   handoff` builds its views into `build/handoff/` only.
-- The kit's extra DRC rules and density rules were not run on release 2.0.
+- The kit's extra DRC rules were started on release 2.0's final layout (the
+  DEF of both sign-off runs) beside the sign-off and had not ended when this
+  was written; its earlier runs took 3.5 to 4 hours. Density rules were not
+  run: the layout has filler cells and no metal fill.
 
 Known limits and weaknesses:
 
