@@ -161,7 +161,7 @@ It runs the model's unit tests, generates the bench vectors, runs the bench
 with coverage and mutants through `signoff`, places the design with its
 spare cells, checks the floorplan and scan targets, runs the early sign-off
 on the placed DEF, runs the mutant proofs and proves the placed netlist
-equal to the RTL. A clean clone of commit 87e2800 passed it in 410 s, with
+equal to the RTL. A clean clone of commit d8822f7 passed it in 498 s, with
 the function run ending open on the mutant row of `signoff/pending`.
 
 | Target | Does |
