@@ -70,3 +70,28 @@ extra5 93 rules (M1.c onwards)              0         298 s
 The part times are from the logs' dates. The front-end, back-end and well
 rules ran first in the same run with 0 markers, and the GDS held every shape
 and cell of the database. Density was not checked, as on release 1.0.
+
+Release 2.0
+-----------
+
+The same command ran on release 2.0's final layout, the DEF of runs
+``signoff-2.0`` and ``signoff-2.0b`` (sha256 7efec2ade618, byte for byte the
+same in both), with ``make extra-drc`` in the clone of commit 54c0344. It
+started at 16:17 UTC beside run ``signoff-2.0b`` and two CI runs. Five of
+the six parts have ended, with no marker in 290 rules:
+
+====== ==================================== ========= =================
+Part   Rules                                Markers   Time
+====== ==================================== ========= =================
+extra0 194 rules (NW.a onwards)             0         8,481 s
+extra1 LU.a                                 0         1,017 s
+extra2 LU.d                                 0         892 s
+extra3 LU.d1                                0         891 s
+extra4 LU.c, LU.c1                          running   over 10,000 s
+extra5 93 rules (M1.c onwards)              0         442 s
+====== ==================================== ========= =================
+
+The times are KLayout's own, from each part's log. The part of LU.c and
+LU.c1 took 12,283 s on release 1.2's smaller die, and had not ended when
+this record was written, so the run has no verdict yet. Density was not
+checked, as on release 1.x.

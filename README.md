@@ -116,10 +116,11 @@ RTL gave the same figures, from a byte-identical final DEF. Release 1.2's figure
   marker.
 - Release 2.0's views, hand-off and release follow in a later job; `make
   handoff` builds its views into `build/handoff/` only.
-- The kit's extra DRC rules were started on release 2.0's final layout (the
-  DEF of both sign-off runs) beside the sign-off and had not ended when this
-  was written; its earlier runs took 3.5 to 4 hours. Density rules were not
-  run: the layout has filler cells and no metal fill.
+- The kit's extra DRC rules on release 2.0's final layout (the DEF of both
+  sign-off runs, `runs/extra_drc.rst`) have no verdict yet. Five of the six
+  parts ended with no marker in 290 rules; the latch-up part (LU.c, LU.c1)
+  was still running after 10,000 s. Density rules were not run: the layout
+  has filler cells and no metal fill.
 
 Known limits and weaknesses:
 
