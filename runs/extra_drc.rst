@@ -87,7 +87,7 @@ extra0 194 rules (NW.a onwards)             0         8,481 s
 extra1 LU.a                                 0         1,017 s
 extra2 LU.d                                 0         892 s
 extra3 LU.d1                                0         891 s
-extra4 LU.c, LU.c1                          running   over 10,000 s
+extra4 LU.c, LU.c1                          running   over 16,000 s
 extra5 93 rules (M1.c onwards)              0         442 s
 ====== ==================================== ========= =================
 

@@ -34,4 +34,4 @@ signoff-2.0,54c0344,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0
 mutant-proof-2.0,c17a000,4,rtl,,,,,,,,,,PDR on the front end: mutant 5 (request_second inverted) changes nothing that leaves the request block at N_CAND 4 (112 s) and is seen at N_CAND 3 (step 19 in 3 s); with the inverter taken out N_CAND 3 passes (one-off)
 early-slot-marker-2.0b,f428157,4,rtl,,,,,,,,,,eleven early slot marker runs (the seven of 2.0 and an ID change at the marker; 60 to 30 kHz; rec_ready low across two early markers; label overflow; every written cell of an ended bank) pass on 2.0's RTL in 38.5 s; ten of eleven fail on release 1.2's sources
 signoff-2.0b,87e2800,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff --record: final DEF byte for byte that of signoff-2.0; SIGNOFF OPEN (die area against 1.x's lock; mutants 25 of 30 under the tool row); every own check and both mutant proofs pass; runs/signoff.csv from this run; 3707 s
-extra-drc-2.0,54c0344,4,routed,40563,2803.20 x 1871.10,53.00,,,,,0,895699,make extra-drc on the final layout of signoff-2.0 and signoff-2.0b: five of six parts 0 markers in 290 rules (extra0 8481 s); the LU.c and LU.c1 part still running after 10000 s; no verdict
+extra-drc-2.0,54c0344,4,routed,40563,2803.20 x 1871.10,53.00,,,,,0,895699,make extra-drc on the final layout of signoff-2.0 and signoff-2.0b: five of six parts 0 markers in 290 rules (extra0 8481 s); the LU.c and LU.c1 part still running after 16000 s; no verdict

@@ -119,7 +119,7 @@ RTL gave the same figures, from a byte-identical final DEF. Release 1.2's figure
 - The kit's extra DRC rules on release 2.0's final layout (the DEF of both
   sign-off runs, `runs/extra_drc.rst`) have no verdict yet. Five of the six
   parts ended with no marker in 290 rules; the latch-up part (LU.c, LU.c1)
-  was still running after 10,000 s. Density rules were not run: the layout
+  was still running after 16,000 s. Density rules were not run: the layout
   has filler cells and no metal fill.
 
 Known limits and weaknesses:
