@@ -107,5 +107,5 @@ max = 0
 
 [[goal]]
 figure = "die_area_um2"                        # the outline: 3:2, at 53% starting utilization of the frozen netlist
-min = 5110000                                  # (core 2,655.84 x 1,776.60 um and its supply ring: 5,166,570 um2),
-max = 5220000                                  # within 1% either way
+min = 5660000                                  # (N_CAND 4, 14 macros: core 2,803.20 x 1,871.10 um and its supply ring,
+max = 5774000                                  # die 2,903.04 x 1,969.38 um, 5,717,190 um2), within 1% either way
