@@ -35,3 +35,4 @@ mutant-proof-2.0,c17a000,4,rtl,,,,,,,,,,PDR on the front end: mutant 5 (request_
 early-slot-marker-2.0b,f428157,4,rtl,,,,,,,,,,eleven early slot marker runs (the seven of 2.0 and an ID change at the marker; 60 to 30 kHz; rec_ready low across two early markers; label overflow; every written cell of an ended bank) pass on 2.0's RTL in 38.5 s; ten of eleven fail on release 1.2's sources
 signoff-2.0b,87e2800,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff --record: final DEF byte for byte that of signoff-2.0; SIGNOFF OPEN (die area against 1.x's lock; mutants 25 of 30 under the tool row); every own check and both mutant proofs pass; runs/signoff.csv from this run; 3707 s
 extra-drc-2.0,54c0344,4,routed,40563,2803.20 x 1871.10,53.00,,,,,0,895699,make extra-drc on the final layout of signoff-2.0 and signoff-2.0b: five of six parts 0 markers in 290 rules (extra0 8481 s); the LU.c and LU.c1 part still running after 16000 s; no verdict
+function-2.0-patience20,d85ffff,4,rtl,,,,,,,,,,sign-off's lock design bench coverage and mutants with patience 20 in a clone: bench and coverage pass; mutants 25 of 30 (bar 26) with survivors 5 9 11 18 24 as at patience 3; proofs of 9 11 24 stop at the fixed 8-frame depth and those of 5 and 18 leave empty logs; patience stays 3; 564 s of mutants
