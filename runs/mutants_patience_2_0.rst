@@ -22,7 +22,8 @@ Result
 
 The draw, the survivors and the control draw (19 of 20, survivor 110) are
 those of run ``function-2.0`` at patience 3 (632 s of mutants). Each
-proof's command line carries the higher patience as ``prlimit --cpu=20``.
+proof's command line in this run has a CPU limit of 20 s (``prlimit
+--cpu=20``); we did not keep function-2.0's command lines to compare.
 The proofs of the survivors ended as follows (their logs in the run's
 ``mutants/proofs``):
 
