@@ -240,8 +240,11 @@ DR-43 At gap 0 symbol 0 of the next slot begins before      medium   specificati
                                                                                                                           an update
 DR-44 References made for n_s + 1 with the slot before's    medium   specification states the outcome: such a slot        none                                       open
       configuration are flagged valid in a slot after a              correlates against them, shows references valid
-      SLOT_SET load, a counted missed marker or an ID                and is counted by the tracker. Clearing the flag for
-      change; the tracker counts it as collapsed                     such a slot is left to a later release
+      SLOT_SET load, a counted missed marker or an ID                and is counted by the tracker. Release 2.0 keeps
+      change; the tracker counts it as collapsed                     this, and the host discards the candidates of the
+                                                                     slot after such a change (integration notes,
+                                                                     section Open items). Clearing the flag is left to a
+                                                                     metal-only ECO with the spare cells
 DR-45 re_sym_start after symbol 13 without a slot marker    medium   specification: an error after a slot's end sets the  +test=markers (lost slot marker), flags    closed
       sets "the slot's" error flag when the slot has                 flag of the slot that the next marker starts; a      in records and status against the model
       already ended and been counted                                 slot's flags, records and count are final at its end
