@@ -153,12 +153,13 @@ ci: model-test function mutant-proof check-floorplan early equivalence
 # SIGN-OFF
 # Every result from an empty build folder: vectors, layout, the worst paths, the hand-off views (into build/ only),
 # the sign-off tool's run, then the project's own checks, which read its parasitics and drop files, the
-# timing-model check, the early slot marker case, the power-up assertions and the mutant proofs. The checks run whatever the
+# timing-model check, the early slot marker and record window cases, the power-up assertions and the mutant proofs. The
+# checks run whatever the
 # verdict; the target fails if any part fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: vectors final paths handoff
 	verdict=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || verdict=$$?; \
-	$(MAKE) --no-print-directory -k checks check-timing-model early-slot-marker power-up-assertions mutant-proof && exit $$verdict
+	$(MAKE) --no-print-directory -k checks check-timing-model early-slot-marker record-window power-up-assertions mutant-proof && exit $$verdict
 
 # EARLY SLOT MARKER
 # Slot markers 13 down to 0 idle cycles after symbol 13 (interface specification, section Statistics and
@@ -171,6 +172,14 @@ EARLY_MARKER_RUNS = early_slot_marker early_slot_marker_users early_slot_marker_
 early-slot-marker: vectors
 	for case in $(EARLY_MARKER_CASES); do python3 $$case model $(VECTOR_DIR) || exit 1; done
 	tools/run_bench.sh $(EARLY_MARKER_RUNS)
+
+# RECORD WINDOW WHILE RECORDS WAIT
+# Reads of both record halves around each change of a half while rec_ready is low (interface specification,
+# section Statistics and records); the case file stops if the model gives any read another answer than its phase
+.PHONY: record-window
+record-window: vectors
+	python3 tests/cases/record_window.py model $(VECTOR_DIR)
+	tools/run_bench.sh record_window
 
 # RTL ASSERTIONS FROM A RANDOM POWER-UP STATE
 # Three runs from eight random power-up states each; no assertion of the design may fire, before the first reset

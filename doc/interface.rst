@@ -541,6 +541,37 @@ half of slot n's parity, which slot n+2 reuses. If records of slot n are
 still waiting when slot n+2 starts, a record whose first beat has been
 offered completes, and the rest are dropped and counted in DROPPED_RECORDS.
 
+Record halves. The half of slot n's parity holds slot n from slot n's
+marker to slot n+2's marker, and status BANK0 or BANK1 gives slot n's n_s
+over that time. Slot n's fold starts when the slot ends, unless records of
+slot n-1 other than the one already offered are still to be sent. The fold
+then waits until the last of them is offered (its first beat on
+``rec_data`` with ``rec_valid`` high), or until slot n+1's marker drops
+them. The half is readable from the end of the fold, which comes within
+8,192 cycles of its start, and BANK's records-readable bit is set over the
+same time. A record read of the half answers as follows:
+
+==================== ======================================== =====================
+Phase                From                                     Record read
+==================== ======================================== =====================
+filling              slot n's marker                          ERROR
+waiting to fold      slot n's end, while records of slot n-1  ERROR
+                     beyond the offered one wait
+folding              the start of the fold                    ERROR
+holding records      the end of the fold                      slot n's record, or
+                                                              NONE for an unused
+                                                              label
+reused               slot n+2's marker, where slot n's        ERROR
+                     waiting records are dropped
+==================== ======================================== =====================
+
+A read of a half that holds records gets the same answer whether its
+records all wait, are partly delivered or have all left. So with
+``rec_ready`` low from before slot n-1's end to after slot n+1's marker, the
+half of slot n-1 gives n-1's records until slot n+1's marker, and the half
+of slot n answers ERROR from its marker until slot n+1's marker, which
+starts its fold.
+
 Tags
 ----
 
@@ -676,7 +707,8 @@ window of a label gives its record as sent on ``rec_``; a label not used in
 the slot gives a NONE record.
 
 A grid read answers ERROR when the bank is filling or holds no slot yet. A
-record read answers ERROR when the half is filling, folding or holds no slot.
+record read answers ERROR when the half is filling, waiting to fold, folding
+or holds no slot (section Statistics and records, Record halves).
 Both answer ERROR while the sample domain is in reset. Status gives the slot
 number held by each bank and half.
 

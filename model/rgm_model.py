@@ -637,14 +637,46 @@ class Delivery:
         # random: at most 16 cycles a beat
         return (REC_LIMIT + 2 * beats) if mode == 0 else (REC_LIMIT + 16 * beats)
 
-    def enqueue(self, t, seq, entries):
+    def enqueue(self, t, seq, entries, waits=False):
+        """Records of slot seq, whose fold starts by t; waits: the fold waits for records ahead of them."""
         for entry in entries:
             entry["seq"] = seq
-            entry["ready_by"] = t + REC_LIMIT
+            entry["ready_by"] = float("inf") if waits else t + REC_LIMIT
             self.queue.append(entry)
-        if self.mode != 2:
+        if waits:
+            self.done_by[seq] = float("inf")
+        elif self.mode != 2:
             beats = 2 * len(self.queue)
             self.done_by[seq] = max(t, self.mode_time) + self._limit_for(self.mode, beats)
+
+    def fold_waits(self, t, seq=None):
+        """Whether the fold of a slot that ends at t (or of slot seq, already queued) waits: held records ahead
+        of it, more than the one already offered. Only rec_ready low decides it here; with rec_ready high or
+        random the records ahead leave within their own bound."""
+        if self.mode != 2:
+            return False
+        ahead = [entry for entry in self.queue if entry["seq"] != seq]
+        if len(ahead) >= 2:
+            return True
+        if ahead and not ahead[0].get("completing") and ahead[0]["ready_by"] > t - self.MARGIN:
+            raise ModelError("first record of slot %d may not be offered yet at %d" % (ahead[0]["seq"], t))
+        return False
+
+    def ahead_done_by(self, seq, t):
+        """Latest time, t at the earliest, by which the records ahead of slot seq's have left, with rec_ready
+        not low."""
+        self._purge(t)
+        ahead = [self.done_by[entry["seq"]] for entry in self.queue if entry["seq"] != seq]
+        return max([t] + ahead)
+
+    def fold_started(self, seq, start_by):
+        """The waiting fold of slot seq has started by start_by: its records are offered within the fold's
+        bound."""
+        entries = [entry for entry in self.queue if entry["seq"] == seq]
+        for entry in entries:
+            entry["ready_by"] = start_by + REC_LIMIT
+        if self.mode != 2:
+            self.done_by[seq] = start_by + self._limit_for(self.mode, 2 * len(self.queue))
 
     def slot_start(self, t, old_seq):
         """Apply the drop rule to the records of old_seq when its half is reused at t."""
@@ -725,6 +757,7 @@ class Block:
         self.next_advance = None
         self.advance_step = None
         self.num_counts = (0, 0)
+        self.fold_wait = None
         self.delivery.clear()
 
     # STATUS
@@ -837,6 +870,8 @@ class Block:
     def ready_mode(self, t, mode):
         self._advance(t)
         self.delivery.set_mode(t, mode)
+        if self.fold_wait is not None and mode != 2:
+            self._fold_start(t, self.delivery.ahead_done_by(self.fold_wait[0], t))
 
     # RESET
 
@@ -1050,15 +1085,34 @@ class Block:
         self.num_counts = (slot.occupied_dmrs & 0x3FF, slot.matched_dmrs & 0x3FF)
         self._tracker_slot_end(slot)
         self._publish(t, t + 256)
-        held.recs = "readable"
-        self._publish(t, t + REC_LIMIT)
+        # interface specification, section Statistics and records: the fold waits while records of the slot
+        # before are still to be offered, and the half stays unreadable until it ends
+        waits = self.delivery.fold_waits(t)
+        start_by = t
+        if waits:
+            self.fold_wait = (slot.seq, slot.par)
+        else:
+            if self.delivery.mode != 2:
+                start_by = self.delivery.ahead_done_by(slot.seq, t)
+            held.recs = "readable"
+            self._publish(t, start_by + REC_LIMIT)
         entries = []
         for i, (label9_value, beat0, beat1) in enumerate(records):
             out = {"beat0": beat0, "beat1": beat1, "last": int(i == len(records) - 1), "dropped": False,
                    "seq": slot.seq}
             self.recs.append(out)
             entries.append({"out": out})
-        self.delivery.enqueue(t, slot.seq, entries)
+        self.delivery.enqueue(start_by, slot.seq, entries, waits)
+
+    def _fold_start(self, early, late):
+        """The waiting fold starts somewhere in [early, late]; the half is readable within the fold's bound."""
+        seq, par = self.fold_wait
+        self.fold_wait = None
+        self.delivery.fold_started(seq, late)
+        held = self.parity[par]
+        if held.seq == seq:
+            held.recs = "readable"
+            self._publish(early, late + REC_LIMIT)
 
     def _tracker_slot_end(self, slot):
         cfg = slot.cfg
@@ -1144,6 +1198,9 @@ class Block:
         if cfg.override:
             self.tracker.clear()
         self._publish(t, t + 16)
+        # the drop frees the records' way, and a waiting fold starts
+        if self.fold_wait is not None and not self.delivery.fold_waits(t, self.fold_wait[0]):
+            self._fold_start(t, t)
 
     # HCLK SIDE'S VIEW OF THE SAMPLE DOMAIN
 

@@ -113,3 +113,56 @@ class NumberingTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class FoldWaitTest(unittest.TestCase):
+    """Record window of a slot whose fold waits behind held records (interface specification, section
+    Statistics and records)."""
+
+    def setUp(self):
+        regs = small_config(nprb30=4)
+        regs[rm.REG_SLOT_SET] = 0x100 | 5
+        self.feeder = Feeder(regs)
+        self.block = self.feeder.block
+        self.block.ready_mode(self.feeder.t, 2)
+
+    def answers(self, half, lo, hi):
+        return self.block.read_outcomes(0x2004 | (half << 12), lo, hi)
+
+    def marker(self):
+        self.feeder.element(3, (0, 0, 0, 0))
+
+    def test_waits_until_next_marker(self):
+        self.feeder.slot(["#.#."])
+        self.feeder.slot(["#.#."])
+        end_b = self.block.slot_meta[2]["end"]
+        self.feeder.t += 3 * rm.REC_LIMIT
+        late = self.feeder.t
+        self.assertEqual(self.answers(1, late - 100, late), {rm.ERROR})
+        self.assertEqual(self.answers(0, late - 100, late), {5 << 24})
+        self.assertGreater(late - end_b, 2 * rm.REC_LIMIT)
+        self.marker()
+        self.assertEqual(self.answers(0, late + 20, late + 60), {rm.ERROR})
+        self.assertIn(rm.ERROR, self.answers(1, late + 20, late + 60))
+        after = late + rm.REC_LIMIT + 20
+        self.assertEqual(self.answers(1, after, after + 40), {6 << 24})
+        self.assertEqual(self.block.counters["DROPPED_RECORDS"], 1)
+
+    def test_waits_until_records_offered(self):
+        self.feeder.slot(["#.#."])
+        self.feeder.slot(["#.#."])
+        self.feeder.t += 2 * rm.REC_LIMIT
+        rise = self.feeder.t
+        self.assertEqual(self.answers(1, rise - 100, rise), {rm.ERROR})
+        self.block.ready_mode(rise, 0)
+        self.assertIn(rm.ERROR, self.answers(1, rise + 20, rise + 60))
+        after = rise + 3 * rm.REC_LIMIT
+        self.assertEqual(self.answers(1, after, after + 40), {6 << 24})
+        self.assertEqual(self.block.counters["DROPPED_RECORDS"], 0)
+
+    def test_one_offered_record_does_not_hold(self):
+        self.feeder.slot(["#..."])
+        self.feeder.slot(["#.#."])
+        end_b = self.block.slot_meta[2]["end"]
+        after = end_b + rm.REC_LIMIT + 20
+        self.assertEqual(self.answers(1, after, after + 40), {6 << 24})
