@@ -176,6 +176,13 @@ then sends the records. The half stays readable over AHB until slot n+2's
 ``fe_slot_start``. The clusterer reports for each half: state (empty,
 filling, folding, readable), n_s, mu, error and overflow flags.
 
+One engine folds and sends for both halves. A handed-over half stays in
+folding, its fold queued, while the engine is busy with the other half's
+records, which with ``rec_ready`` low lasts until the last of them is in
+the output register. A ``fe_slot_start`` that reuses the engine's half stops
+it and counts the records left as dropped, and the queued fold starts at
+the next edge.
+
 Crossings
 ---------
 

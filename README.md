@@ -132,10 +132,11 @@ Known limits and weaknesses:
   starts pass.
 - An NPRB or DMRS-position change at an early marker is not in a run, and
   the 60 kHz pulse that waits for an odd slot runs at gap 0 only.
-- The interface specification gives no time at which a slot's record half
-  becomes readable over AHB while `rec_ready` is low and an earlier slot's
-  records wait; no run reads those windows, and the model takes 8,192
-  cycles.
+- A record half whose fold waits behind held records becomes readable
+  within 8,192 cycles of the fold's start (interface specification, section
+  Statistics and records, Record halves); the record-window run accepts
+  either answer inside that bound, and does not read BANK's
+  records-readable bit at the edges of a phase.
 - The bus-release scenario leaves out a COMMIT sent at h+2 (written at h+3,
   where the outcome is not specified); release 1.2's draw held it.
 - The bench accepts either answer at the edges that the specification lets
@@ -167,10 +168,11 @@ the function run ending open on the mutant row of `signoff/pending`.
 
 | Target | Does |
 |---|---|
-| `make signoff` | every result from an empty build folder: vectors, layout, worst paths, hand-off views into `build/`, the sign-off run, the own checks, the timing-model check, the early slot marker runs, the power-up assertions and the mutant proofs |
+| `make signoff` | every result from an empty build folder: vectors, layout, worst paths, hand-off views into `build/`, the sign-off run, the own checks, the timing-model check, the early slot marker and record window runs, the power-up assertions and the mutant proofs |
 | `make releases-1x` | releases 1.0 to 1.2 rebuilt and signed off from commit 961d552, in `build/releases-1x/` |
 | `make mutant-proof` | the PDR proofs that stand in for sign-off's on mutants 11 and 5; the latter must fail at N_CAND 3 |
 | `make early-slot-marker`, `make early-slot-marker-1.2` | the eleven early-marker runs on this RTL; on release 1.2's sources (fails) |
+| `make record-window` | both record halves read around every change while `rec_ready` holds records back |
 | `make power-up-assertions`, `make power-up-assertions-1.2` | assertions from random power-up states on this RTL; on release 1.2's (fails) |
 | `make synth`, `make place`, `make final` | synthesis; floorplan, placement, scan and spares; clock tree, routing, fill, GDS |
 | `make check-floorplan`, `make early`, `make equivalence` | the floorplan and scan targets; the early sign-off; placed netlist against the RTL |
