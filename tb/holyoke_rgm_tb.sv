@@ -27,6 +27,8 @@ module holyoke_rgm_tb;
   localparam int  POR_HCLK_CYCLES = 10;
   localparam int  RESET_SETTLE_CYCLES = 4;
   localparam int  POR_SMP_CYCLES = 64;         // clk_smp cycles of the power-on reset and its release, rounded up
+  localparam real POWER_UP_FALL_NS = 1.0;      // +power_up: both resets fall here, before the first edge of either clock
+  localparam real POWER_UP_TEST_NS = 0.5;      // +power_up: test_mode stays high this long after the fall
 
   // Limits of the watchdogs
   localparam int  AHB_WAIT_LIMIT = 1000;
@@ -265,6 +267,7 @@ module holyoke_rgm_tb;
   bit               streaming_run = 0;
   bit               ready_held_run = 0;
   bit               running_start = 0;      // +start=running: no power-on reset, the vectors' first resets act on the start state
+  bit               power_up_start = 0;     // +power_up: both resets fall at POWER_UP_FALL_NS, with test_mode high
 
   stim_entry_t      stim_entries[$];
   ahb_entry_t       ahb_entries[$];
@@ -994,6 +997,12 @@ module holyoke_rgm_tb;
   // Both domains start in reset, so that no output is judged before reset has acted. With +start=running both
   // pins start high, and no output is judged before the first reset of its domain from the vectors. Those resets
   // come before the first clock edges, so that no edge meets an unknown domain reset in a four-state run.
+  // With +power_up, for runs from a random start state, both pins start high and fall at POWER_UP_FALL_NS. An
+  // asynchronous reset that is low from time 0 gives an RTL flip-flop no reset event, and one behind a closed
+  // clock gate would keep its start state. The reset's length from the fall on is the same.
+  // The domain resets come from the synchronisers' last flip-flops, which may start low and then never fall in
+  // RTL simulation. test_mode is therefore held high until POWER_UP_TEST_NS after the fall, so that the pins
+  // reach the domain resets through the bypass. No clock edge comes while it is high.
   initial begin : power_on_reset
     string start_mode;
     blank_until_edge = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1002,14 +1011,34 @@ module holyoke_rgm_tb;
         fail("plusargs", $sformatf("+start=%s, expected +start=running", start_mode));
       running_start = 1'b1;
     end
+    if ($test$plusargs("power_up")) begin
+      if (running_start)
+        fail("plusargs", "+power_up and +start=running together");
+      power_up_start = 1'b1;
+    end
     if (running_start) begin
       rst_n = 1'b1;
       hresetn = 1'b1;
       $display("power-on with rst_n and hresetn high on the start state of the flip-flops, until the vectors' first resets");
       por_done = 1'b1;
     end else begin
+      if (power_up_start) begin
+        rst_n = 1'b1;
+        hresetn = 1'b1;
+        test_mode = 1'b1;
+        #(POWER_UP_FALL_NS);
+      end
       rst_n = 1'b0;
       hresetn = 1'b0;
+      if (power_up_start) begin
+        #(POWER_UP_TEST_NS);
+        test_mode = 1'b0;
+        if (smp_edge > 0 || hclk_edge > 0)
+          fail("plusargs", $sformatf("+power_up: a clock edge came before test_mode fell at %0.3f ns",
+                                     POWER_UP_FALL_NS + POWER_UP_TEST_NS));
+        $display("power-up: rst_n and hresetn fall at %0.3f ns, test_mode high until %0.3f ns", POWER_UP_FALL_NS,
+                 POWER_UP_FALL_NS + POWER_UP_TEST_NS);
+      end
       repeat (POR_HCLK_CYCLES) @(posedge hclk);
       #(DRIVE_SKEW_NS);
       hresetn = 1'b1;

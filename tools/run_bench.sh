@@ -9,7 +9,8 @@ usage() {
   echo "  -b  bench file, tb/holyoke_rgm_tb.sv by default" >&2
   echo "  -v  the folder of TEST/ vectors that the bench reads, build/vectors by default" >&2
   echo "  -c  RTL built at another candidate count, with vectors of that count (verilator)" >&2
-  echo "  -r  every flip-flop and memory from a random power-up state drawn from SEED (verilator)" >&2
+  echo "  -r  every flip-flop and memory from a random power-up state drawn from SEED, resets falling after time 0" >&2
+  echo "      (+power_up) unless the run has +start=running (verilator)" >&2
   echo "  TEST  bench runs by name (full, virus, ...); all runs of design.json by default" >&2
   exit 2
 }
@@ -178,8 +179,14 @@ while read -r plusargs; do
     if [ $level = netlist ] || [ -n "$random_seed" ]; then
       rand_reset="+verilator+rand+reset+2"
     fi
+    # From a random start both resets start high and fall before the first clock edge, so that every RTL
+    # flip-flop sees a reset event. A run that starts running takes its resets from its vectors.
     if [ -n "$random_seed" ]; then
       rand_reset="$rand_reset +verilator+seed+$random_seed"
+      case " $plusargs " in
+        *" +start=running "*) ;;
+        *) rand_reset="$rand_reset +power_up" ;;
+      esac
     fi
     # shellcheck disable=SC2086
     (cd "$run_root" && "$root/$build_dir/holyoke_rgm_tb" $rand_reset $plusargs +period_ns=8.138) > "$log" 2>&1
