@@ -37,3 +37,4 @@ signoff-2.0b,87e2800,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,
 extra-drc-2.0,54c0344,4,routed,40563,2803.20 x 1871.10,53.00,,,,,0,895699,make extra-drc on the final layout of signoff-2.0 and signoff-2.0b: five of six parts 0 markers in 290 rules (extra0 8481 s); the LU.c and LU.c1 part still running after 16000 s; no verdict
 function-2.0-patience20,d85ffff,4,rtl,,,,,,,,,,sign-off's lock design bench coverage and mutants with patience 20 in a clone: bench and coverage pass; mutants 25 of 30 (bar 26) with survivors 5 9 11 18 24 as at patience 3; proofs of 9 11 24 stop at the fixed 8-frame depth and those of 5 and 18 leave empty logs; patience stays 3; 564 s of mutants
 record-window-2.0,67d4b95,4,rtl,,,,,,,,,,make record-window: rec_ready low across two slots; both record halves read 150 cycles before and 16 after every marker and inside every phase (filling; waiting to fold past 8192 cycles; records waiting; partly delivered; all delivered; reused) with 124 intended answers; passes on the frozen RTL in 1.8 s; the model before 67d4b95 disagreed with the RTL (ERROR where it expected data)
+power-up-2.0b,a438184,4,rtl,,,,,,,,,,make power-up-assertions with the bench's +power_up reset (resets fall at 1 ns; test_mode high until 1.5 ns): 24 of 24 runs of full resets and votes reach the bench's pass line with no assertion fired in 103 s; make power-up-assertions-1.2 on 1.2's own bench fails: 9 of 24 fire (a_cell_spacing 6; a_occ_timing 3) and 12 stop at clk_smp edge 50 on the MBIST check

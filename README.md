@@ -88,7 +88,7 @@ RTL gave the same figures, from a byte-identical final DEF. Release 1.2's figure
 | Scan shift on the final netlist | every chain flushes in order | 8 of 8 | scan flush | met |
 | MBIST on the final netlist | pass | pass | mbist-netlist | met |
 | No control output unknown after reset | RTL and netlist | failed on the bench's N_CAND 2 ID; fixed at 8f794e2, passes at both levels | reset X-check | met at freeze |
-| RTL assertions from a random power-up state | none fires | 24 runs, none; 9 of 24 fire on release 1.2 | power-up-assertions | met |
+| RTL assertions from a random power-up state | none fires, and every run passes the bench | 24 of 24 runs to the bench's pass line, none fires (run `make power-up-assertions`); 9 of 24 fire on release 1.2 (run `make power-up-assertions-1.2`) | power-up-assertions | met |
 | DRC (main rules), LVS | no marker; match | 0 markers; match | sign-off drc, lvs | met |
 | Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and the control draw passed (runs `function-2.0`, `signoff-2.0`); survivors 5, 9, 11, 18, 24; 5 and 11 proved unseen by our own proofs | sign-off mutants; mutant-proof | open (tool) |
 | Coverage | 90% lines and branches | passes | sign-off coverage | met |
@@ -124,12 +124,19 @@ RTL gave the same figures, from a byte-identical final DEF. Release 1.2's figure
 
 Known limits and weaknesses:
 
-- RTL runs from a random power-up state stop at clk_smp edge 50 on the
-  bench's MBIST output check: a flip-flop behind a closed clock gate whose
-  reset is low from time 0 sees no reset event in RTL simulation. The
-  power-up assertion check therefore covers the power-up window and the
-  reset, not the traffic after it. Sign-off's gate-level runs from random
-  starts pass.
+- RTL runs from a random power-up state use the bench's `+power_up` reset:
+  both resets fall at 1 ns, and `test_mode` (static by the interface
+  specification, section Test modes) is held high until 1.5 ns, before the
+  first clock edge. Without it a domain reset that powers up low gives a
+  flip-flop behind a closed clock gate no reset event in RTL simulation, and
+  the runs stopped at clk_smp edge 50 on the MBIST output check. With it the
+  24 runs of `make power-up-assertions` go through the traffic to the bench's
+  pass line. They have no clock edge before the first reset, so the
+  assertions' `checks_on` guard is not exercised there. Release 1.2's target
+  keeps 1.2's own bench, whose resets are low from time 0, because with the
+  new reset 1.2's RTL passes too. A `+start=running` run from a random start
+  (`bus_release`, seed 1, not in the target) still stops at clk_smp edge 26
+  on the MBIST check. Sign-off's gate-level runs from random starts pass.
 - An NPRB or DMRS-position change at an early marker is not in a run, and
   the 60 kHz pulse that waits for an odd slot runs at gap 0 only.
 - A record half whose fold waits behind held records becomes readable
@@ -173,7 +180,7 @@ the function run ending open on the mutant row of `signoff/pending`.
 | `make mutant-proof` | the PDR proofs that stand in for sign-off's on mutants 11 and 5; the latter must fail at N_CAND 3 |
 | `make early-slot-marker`, `make early-slot-marker-1.2` | the eleven early-marker runs on this RTL; on release 1.2's sources (fails) |
 | `make record-window` | both record halves read around every change while `rec_ready` holds records back |
-| `make power-up-assertions`, `make power-up-assertions-1.2` | assertions from random power-up states on this RTL; on release 1.2's (fails) |
+| `make power-up-assertions`, `make power-up-assertions-1.2` | three bench runs from eight random power-up states each, to the bench's pass line with no assertion fired, on this RTL; on release 1.2's with its own bench (fails) |
 | `make synth`, `make place`, `make final` | synthesis; floorplan, placement, scan and spares; clock tree, routing, fill, GDS |
 | `make check-floorplan`, `make early`, `make equivalence` | the floorplan and scan targets; the early sign-off; placed netlist against the RTL |
 | `make paths` | the five worst setup and hold paths of each mode at slow and fast |
