@@ -167,7 +167,7 @@ signoff: vectors final paths handoff
 EARLY_MARKER_CASES = tests/cases/early_slot_marker.py
 EARLY_MARKER_RUNS = early_slot_marker early_slot_marker_users early_slot_marker_grid30 early_slot_marker_grid60 \
   early_slot_marker_release13 early_slot_marker_release12 early_slot_marker_release0 early_slot_marker_ids \
-  early_slot_marker_back60 early_slot_marker_backpressure early_slot_marker_overflow
+  early_slot_marker_back60 early_slot_marker_backpressure early_slot_marker_overflow early_slot_marker_config
 .PHONY: early-slot-marker early-slot-marker-1.2
 early-slot-marker: vectors
 	for case in $(EARLY_MARKER_CASES); do python3 $$case model $(VECTOR_DIR) || exit 1; done

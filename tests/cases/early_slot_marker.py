@@ -76,10 +76,11 @@ class EndedSlots:
 
     users(nprb, index) and expect(run, slot) give each slot's users and the check of its records; labels(seq)
     picks the record windows to read, every used label by default. full_grid reads every cell that the slot
-    wrote and the first one past the geometry in each symbol, in place of ten."""
+    wrote and the first one past the geometry in each symbol, in place of ten; grid_width widens that read to
+    PRBs 0 to grid_width - 1 of every symbol, whatever the slot's geometry."""
 
     def __init__(self, run, users=slot_users, expect=six_records, status=STATUS, labels=None, full_grid=False,
-                 symbol_gap=None):
+                 symbol_gap=None, grid_width=None):
         self.run = run
         self.reads = sc.Reads(run)
         self.waiting = None
@@ -91,6 +92,7 @@ class EndedSlots:
         self.labels = labels
         self.full_grid = full_grid
         self.symbol_gap = symbol_gap
+        self.grid_width = grid_width
 
     def slot_ended(self, nprb):
         block = self.run.block
@@ -104,7 +106,8 @@ class EndedSlots:
     def queue_grid(self):
         _, bank, _, nprb = self.grid_waiting
         self.grid_waiting = None
-        self.reads.grid(bank, [c for sym in range(14) for c in sc.row_cells(sym, range(nprb + 1))])
+        width = nprb + 1 if self.grid_width is None else self.grid_width
+        self.reads.grid(bank, [c for sym in range(14) for c in sc.row_cells(sym, range(width))])
 
     def queue(self):
         seq, bank, _, nprb = self.waiting
@@ -448,6 +451,117 @@ def run_overflow(run):
     checks.finish()
 
 
+# NPRB AND DMRS POSITIONS CHANGED AT AN EARLY MARKER
+# Every slot commits the next configuration of a round of seven and ends with the gap, so that each change
+# applies at an early marker (interface specification, section AHB-Lite slave). A round changes NPRB30 up and
+# down, the DMRS positions alone, and both at once, and each gap from 13 to 0 has a round. The transmitter
+# follows the new geometry and DMRS positions from the slot at which they apply. A slot whose DMRS positions
+# changed at its marker correlates against references made with the old ones; the slot after it finds its
+# users on the new DMRS symbols. Positions 1 and 13 put a DMRS symbol right before the early marker, with its
+# last PRB occupied. With NUM_M 1, SLOT shows a DMRS change returning the tracker to UNARMED after the ended
+# slot's count, and an NPRB change leaving it ARMED. Every ended bank is read over PRBs 0 to 28 of each symbol,
+# past both geometries.
+CONFIG_SMALL = 16
+CONFIG_LARGE = 28
+CONFIG_ROUND = ((CONFIG_SMALL, (2, 11)), (CONFIG_LARGE, (2, 11)), (CONFIG_LARGE, (3, 12)),
+                (CONFIG_SMALL, (3, 12)), (CONFIG_LARGE, (1, 13)), (CONFIG_SMALL, (1, 13)),
+                (CONFIG_LARGE, (1, 13)))
+CONFIG_SYMBOL_GAP = 1600
+
+
+# Inner and edge users sit inside both geometries, outer and far edge only inside the larger one. Only
+# candidates 0 and 1 are used, which every release's N_CAND holds.
+def config_users(nprb, index):
+    inner = sc.User.rect(range(2, 8), range(1, 14), sc.NIDS[0])
+    outer = sc.User.rect(range(18, 25), range(1, 14), sc.NIDS[1])
+    edges = [(13, p) for p in (CONFIG_SMALL - 2, CONFIG_SMALL - 1, CONFIG_LARGE - 2, CONFIG_LARGE - 1)]
+    return [inner, outer, sc.User.cells(edges, sc.NIDS[1])]
+
+
+def config_records(run, slot):
+    records = sc.slot_records(run, slot.seq)
+    users = sum(1 for beat0, _ in records.values() if beat0 >> 62 == rm.KIND_USER)
+    regions = 2 if slot.nprb == CONFIG_SMALL else 4
+    sc.require(len(records) == regions and users == regions, "slot %d gives %d USER records, got %d of %d"
+               % (slot.seq, regions, users, len(records)))
+
+
+def run_config(run):
+    carrier = sc.Carrier(ns=0, dmrs=CONFIG_ROUND[0][1])
+    block = run.block
+    slot_len = 14 * (12 * CONFIG_LARGE + CONFIG_SYMBOL_GAP)
+    sc.start(run, sc.regs(nprb30=CONFIG_SMALL, dmrs=CONFIG_ROUND[0][1], num_m=1, slot_set=0, slot_len=slot_len))
+    checks = EndedSlots(run, users=config_users, expect=config_records, full_grid=True,
+                        symbol_gap=CONFIG_SYMBOL_GAP, grid_width=CONFIG_LARGE + 1)
+
+    # commit of the next configuration, and the tracker after the change that applied at this marker
+    def host(config, following, before):
+        def action(sym):
+            if sym == 0:
+                previous, state = before
+                if previous[1] != config[1]:
+                    sc.require(state == rm.ARMED, "the tracker is armed before the DMRS change")
+                    sc.require(block.tracker.state == rm.UNARMED, "the DMRS change returns the tracker to UNARMED")
+                else:
+                    sc.require(block.tracker.state == state, "an NPRB change leaves the tracker as it was")
+            if sym == 4 and following is not None:
+                nprb, dmrs = following
+                run.ahb.write(rm.REG_NPRB, nprb | (135 << 16))
+                run.ahb.write(rm.REG_DMRS, dmrs[0] | (dmrs[1] << 8))
+                run.ahb.commit()
+                run.ahb.read(rm.REG_NPRB)
+                run.ahb.read(rm.REG_DMRS)
+        return action
+
+    # symbols and candidates of the occupied cells that pass
+    def found(first_tag):
+        passed = [entry for entry in block.tags[first_tag:]
+                  if entry[0] == "T" and entry[3] and entry[4] != rm.CAND_NONE]
+        return {entry[1] for entry in passed}, [entry[4] for entry in passed]
+
+    def emit(config, gap, action):
+        first_tag = len(block.tags)
+        checks.emit(carrier, config[0], gap, host=action)
+        slot = block.slot
+        sc.require(slot.nprb == config[0] and (slot.cfg.dmrs0, slot.cfg.dmrs1) == config[1],
+                   "slot %d has NPRB %d and DMRS %s" % (slot.seq, config[0], config[1]))
+        return first_tag
+
+    # A slot whose DMRS positions are those of the slot before finds its users on its own DMRS symbols. With
+    # six reference points a PRB, another candidate's sequence can match a user's up to a phase, so one or two
+    # cells may pass with that candidate.
+    def expect_found(first_tag, config):
+        nprb, dmrs = config
+        cands = {0} | ({1} if nprb == CONFIG_LARGE or 13 in dmrs else set())
+        symbols, passed = found(first_tag)
+        others = [cand for cand in passed if cand not in cands]
+        sc.require(symbols == set(dmrs) and cands <= set(passed) and len(others) <= 2,
+                   "slot %d finds candidates %s on symbols %s, got %s on %s"
+                   % (block.slot.seq, sorted(cands), dmrs, sorted(set(passed)), sorted(symbols)))
+
+    checks.emit(carrier, CONFIG_SMALL)
+    config = CONFIG_ROUND[0]
+    expect_found(emit(config, None, None), config)
+    before = (config, block.tracker.state)
+    moves = 0
+    for gap in GAPS:
+        for step, config in enumerate(CONFIG_ROUND):
+            following = CONFIG_ROUND[(step + 1) % len(CONFIG_ROUND)]
+            first_tag = emit(config, gap, host(config, following, before))
+            if before[0][1] == config[1]:
+                expect_found(first_tag, config)
+            moves += before[0][1] != config[1]
+            before = (config, block.tracker.state)
+            carrier.dmrs = following[1]
+    config = CONFIG_ROUND[0]
+    emit(config, None, host(config, None, before))
+    checks.emit(carrier, CONFIG_SMALL)
+    sc.require(moves == 3 * len(GAPS) - 1, "three DMRS moves a round")
+    sc.require(not block.switch_log, "no switch decided")
+    sc.require(block.counters["MARKER_ERRORS"] == 0, "no marker error")
+    checks.finish()
+
+
 # VECTORS
 RUNS = {
     NAME: (run_early_slot_marker, 71),
@@ -461,6 +575,7 @@ RUNS = {
     NAME + "_back60": (run_back60, 79),
     NAME + "_backpressure": (run_backpressure, 80),
     NAME + "_overflow": (run_overflow, 81),
+    NAME + "_config": (run_config, 82),
 }
 for name, (scenario, seed) in RUNS.items():
     sc.RUNS[name] = scenario
