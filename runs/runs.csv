@@ -38,3 +38,4 @@ extra-drc-2.0,54c0344,4,routed,40563,2803.20 x 1871.10,53.00,,,,,0,895699,make e
 function-2.0-patience20,d85ffff,4,rtl,,,,,,,,,,sign-off's lock design bench coverage and mutants with patience 20 in a clone: bench and coverage pass; mutants 25 of 30 (bar 26) with survivors 5 9 11 18 24 as at patience 3; proofs of 9 11 24 stop at the fixed 8-frame depth and those of 5 and 18 leave empty logs; patience stays 3; 564 s of mutants
 record-window-2.0,67d4b95,4,rtl,,,,,,,,,,make record-window: rec_ready low across two slots; both record halves read 150 cycles before and 16 after every marker and inside every phase (filling; waiting to fold past 8192 cycles; records waiting; partly delivered; all delivered; reused) with 124 intended answers; passes on the frozen RTL in 1.8 s; the model before 67d4b95 disagreed with the RTL (ERROR where it expected data)
 power-up-2.0b,a438184,4,rtl,,,,,,,,,,make power-up-assertions with the bench's +power_up reset (resets fall at 1 ns; test_mode high until 1.5 ns): 24 of 24 runs of full resets and votes reach the bench's pass line with no assertion fired in 103 s; make power-up-assertions-1.2 on 1.2's own bench fails: 9 of 24 fire (a_cell_spacing 6; a_occ_timing 3) and 12 stop at clk_smp edge 50 on the MBIST check
+early-slot-marker-2.0c,dbde51a,4,rtl,,,,,,,,,,twelve early slot marker runs (the eleven of 2.0b and NPRB30 16/28 and DMRS positions 2/11; 3/12; 1/13 committed in every slot and applied at markers 13 down to 0 idle cycles after symbol 13) pass on 2.0's RTL in 63.6 s; eleven of twelve fail on release 1.2's sources; the new run there at the first DMRS change (tracker ARMED; DR-41)

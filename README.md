@@ -72,7 +72,7 @@ RTL gave the same figures, from a byte-identical final DEF. Release 1.2's figure
 | Tag latency, constant | at most 20 cycles, one value | 16 cycles in every run; N_CAND 2, 4 and 6 | bench; bench-ncand | met |
 | Record latency | at most 8,192 cycles | 3,031 cycles worst in the bench; 3,680 in the early-marker overflow run (run early-slot-marker-2.0b) | bench | met |
 | Missed PRBs at full rate | 0 | 0 | bench | met |
-| Slot marker after any gap (DR-40) | every gap, none included, as usual | 11 runs pass: gaps 13 to 0 at 30 and 60 kHz, full grids, six records a slot, switches both ways, ID changes, rec_ready low, label overflow; 10 of them fail on release 1.2 | early-slot-marker | met |
+| Slot marker after any gap (DR-40) | every gap, none included, as usual | 12 runs pass: gaps 13 to 0 at 30 and 60 kHz, full grids, six records a slot, switches both ways, ID changes, NPRB and DMRS-position changes, rec_ready low, label overflow; 11 of them fail on release 1.2 | early-slot-marker | met |
 | Cells | about 30,000, at the planned N_CAND 4 | 40,563 (the corrected estimate), plus 336 spare cells | synthesis | corrected |
 | Outline | 3:2, 53% at the start | 2,903.04 x 1,969.38 um, 53.00% | floorplan check | met |
 | Die area (locked goal) | 5,110,000 to 5,220,000 um2 (release 1.x's outline) | 5,717,190 um2 | sign-off goals | open: lock is 1.x's |
@@ -137,8 +137,9 @@ Known limits and weaknesses:
   new reset 1.2's RTL passes too. A `+start=running` run from a random start
   (`bus_release`, seed 1, not in the target) still stops at clk_smp edge 26
   on the MBIST check. Sign-off's gate-level runs from random starts pass.
-- An NPRB or DMRS-position change at an early marker is not in a run, and
-  the 60 kHz pulse that waits for an odd slot runs at gap 0 only.
+- The NPRB changes at early markers cover NPRB30 at 16 and 28 PRBs, with no
+  numerology switch at the same marker, and the 60 kHz pulse that waits for
+  an odd slot runs at gap 0 only.
 - A record half whose fold waits behind held records becomes readable
   within 8,192 cycles of the fold's start (interface specification, section
   Statistics and records, Record halves); the record-window run accepts
@@ -178,7 +179,7 @@ the function run ending open on the mutant row of `signoff/pending`.
 | `make signoff` | every result from an empty build folder: vectors, layout, worst paths, hand-off views into `build/`, the sign-off run, the own checks, the timing-model check, the early slot marker and record window runs, the power-up assertions and the mutant proofs |
 | `make releases-1x` | releases 1.0 to 1.2 rebuilt and signed off from commit 961d552, in `build/releases-1x/` |
 | `make mutant-proof` | the PDR proofs that stand in for sign-off's on mutants 11 and 5; the latter must fail at N_CAND 3 |
-| `make early-slot-marker`, `make early-slot-marker-1.2` | the eleven early-marker runs on this RTL; on release 1.2's sources (fails) |
+| `make early-slot-marker`, `make early-slot-marker-1.2` | the twelve early-marker runs on this RTL; on release 1.2's sources (fails) |
 | `make record-window` | both record halves read around every change while `rec_ready` holds records back |
 | `make power-up-assertions`, `make power-up-assertions-1.2` | three bench runs from eight random power-up states each, to the bench's pass line with no assertion fired, on this RTL; on release 1.2's with its own bench (fails) |
 | `make synth`, `make place`, `make final` | synthesis; floorplan, placement, scan and spares; clock tree, routing, fill, GDS |
