@@ -191,14 +191,17 @@ power-up-assertions: vectors
 	tools/power_up_assertions.sh -n $(POWER_UP_SEEDS) $(POWER_UP_RUNS)
 
 # MUTANT PROOFS
-# PDR on the survivors that no input shows (verification plan, section Mutants). Mutant 11: the acknowledge
+# Proofs of the survivors that no input shows (verification plan, section Mutants). Mutant 11: the acknowledge
 # synchroniser's output register without its reset differs only before the bus side's first hclk edge out of
 # reset. Mutant 5: the front end's request_second read inverted changes nothing that leaves the request block at
-# N_CAND 4; the same proof at N_CAND 3 must find a difference.
+# N_CAND 4; the same proof at N_CAND 3 must find a difference. Mutant 24 holds under the element-stream contract
+# and must fail without it; mutant 18 holds for any element stream; mutant 9 holds with the specified clock
+# periods and must fail with free clocks. Each proof ends in well under five minutes, so all of them run here.
 MUTANT_PROOF_DIR = build/proofs
 .PHONY: mutant-proof
 mutant-proof:
-	@rm -rf $(MUTANT_PROOF_DIR)/read_ack_reset* $(MUTANT_PROOF_DIR)/request_second*
+	@rm -rf $(MUTANT_PROOF_DIR)/read_ack_reset* $(MUTANT_PROOF_DIR)/request_second* $(MUTANT_PROOF_DIR)/unoccupied_label* \
+	  $(MUTANT_PROOF_DIR)/union_min_load* $(MUTANT_PROOF_DIR)/grid_read_error*
 	@mkdir -p $(MUTANT_PROOF_DIR)
 	@sby -f -d $(MUTANT_PROOF_DIR)/read_ack_reset tests/proofs/read_ack_reset.sby > $(MUTANT_PROOF_DIR)/read_ack_reset.log 2>&1 || true; \
 	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/read_ack_reset.log; then \
@@ -212,6 +215,32 @@ mutant-proof:
 	   grep -q 'DONE (FAIL, rc=0)' $(MUTANT_PROOF_DIR)/request_second_ncand3.log; then \
 	  echo "MUTANT PROOF PASS: u_frontend.request_second inverted is unseen at N_CAND 4 and seen at N_CAND 3"; \
 	else tail -3 $(MUTANT_PROOF_DIR)/request_second_*.log; echo "MUTANT PROOF FAIL: see $(MUTANT_PROOF_DIR)/request_second_*.log"; exit 1; fi
+	@for task in contract free reach; do \
+	  sby -f -d $(MUTANT_PROOF_DIR)/unoccupied_label_$$task tests/proofs/unoccupied_label.sby $$task \
+	    > $(MUTANT_PROOF_DIR)/unoccupied_label_$$task.log 2>&1 || true; \
+	done; \
+	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/unoccupied_label_contract.log && \
+	   grep -q 'DONE (FAIL, rc=0)' $(MUTANT_PROOF_DIR)/unoccupied_label_free.log && \
+	   grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/unoccupied_label_reach.log; then \
+	  echo "MUTANT PROOF PASS: u_gridwriter.gw_occ stuck at 1 in cell_label is unseen under the element-stream contract and seen without it"; \
+	else tail -3 $(MUTANT_PROOF_DIR)/unoccupied_label_*.log; echo "MUTANT PROOF FAIL: see $(MUTANT_PROOF_DIR)/unoccupied_label_*.log"; exit 1; fi
+	@for task in stream unloaded; do \
+	  sby -f -d $(MUTANT_PROOF_DIR)/union_min_load_$$task tests/proofs/union_min_load.sby $$task \
+	    > $(MUTANT_PROOF_DIR)/union_min_load_$$task.log 2>&1 || true; \
+	done; \
+	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/union_min_load_stream.log && \
+	   grep -q 'DONE (FAIL, rc=0)' $(MUTANT_PROOF_DIR)/union_min_load_unloaded.log; then \
+	  echo "MUTANT PROOF PASS: u_labeler.decide inverted as write_union_min's load is unseen at every union write"; \
+	else tail -3 $(MUTANT_PROOF_DIR)/union_min_load_*.log; echo "MUTANT PROOF FAIL: see $(MUTANT_PROOF_DIR)/union_min_load_*.log"; exit 1; fi
+	@for task in clocks free_clocks reach; do \
+	  sby -f -d $(MUTANT_PROOF_DIR)/grid_read_error_$$task tests/proofs/grid_read_error.sby $$task \
+	    > $(MUTANT_PROOF_DIR)/grid_read_error_$$task.log 2>&1 || true; \
+	done; \
+	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/grid_read_error_clocks.log && \
+	   grep -q 'DONE (FAIL, rc=0)' $(MUTANT_PROOF_DIR)/grid_read_error_free_clocks.log && \
+	   grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/grid_read_error_reach.log; then \
+	  echo "MUTANT PROOF PASS: u_ahb.response_error inverted on entering the grid read is unseen with the specified clocks and seen with free ones"; \
+	else tail -3 $(MUTANT_PROOF_DIR)/grid_read_error_*.log; echo "MUTANT PROOF FAIL: see $(MUTANT_PROOF_DIR)/grid_read_error_*.log"; exit 1; fi
 
 # RELEASE 1.2 SOURCES
 # Release 1.2's RTL, model and bench: commit 3f4cce6's rtl/, model/ and tb/ with the two ECO patches applied in
