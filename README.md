@@ -90,7 +90,7 @@ RTL gave the same figures, from a byte-identical final DEF. Release 1.2's figure
 | No control output unknown after reset | RTL and netlist | failed on the bench's N_CAND 2 ID; fixed at 8f794e2, passes at both levels | reset X-check | met at freeze |
 | RTL assertions from a random power-up state | none fires, and every run passes the bench | 24 of 24 runs to the bench's pass line, none fires (run `make power-up-assertions`); 9 of 24 fire on release 1.2 (run `make power-up-assertions-1.2`) | power-up-assertions | met |
 | DRC (main rules), LVS | no marker; match | 0 markers; match | sign-off drc, lvs | met |
-| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and the control draw passed (runs `function-2.0`, `signoff-2.0`); survivors 5, 9, 11, 18, 24; 5 and 11 proved unseen by our own proofs | sign-off mutants; mutant-proof | open (tool) |
+| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and the control draw passed (runs `function-2.0`, `signoff-2.0`); survivors 5, 9, 11, 18, 24, all five proved unseen by our own proofs (24 under the element-stream contract, 9 with the specified clocks) | sign-off mutants; mutant-proof | open (tool) |
 | Coverage | 90% lines and branches | passes | sign-off coverage | met |
 
 ## What is open
@@ -104,8 +104,10 @@ RTL gave the same figures, from a byte-identical final DEF. Release 1.2's figure
   both with PDR. Mutant 5 (`request_second` inverted) toggles in the
   inverted hold path N_CAND - 1 times before its one read, so it is unseen
   at every even N_CAND; the proof passes at N_CAND 4 and fails at N_CAND 3,
-  so no better bench run exists for it. Mutants 9, 18 and 24 are argued in
-  the verification plan, not proved on release 2.0.
+  so no better bench run exists for it. The same target proves mutants 9,
+  18 and 24 unseen on release 2.0, 24 under the element-stream contract and
+  9 with the specified clock periods, and sees each proof fail on a broken
+  copy.
 - The die area stands in `signoff/pending`: the locked bounds are release
   1.x's outline, and release 2.0's 5,717,190 um2 comes from the same sizing
   rule at N_CAND 4.
@@ -178,7 +180,7 @@ the function run ending open on the mutant row of `signoff/pending`.
 |---|---|
 | `make signoff` | every result from an empty build folder: vectors, layout, worst paths, hand-off views into `build/`, the sign-off run, the own checks, the timing-model check, the early slot marker and record window runs, the power-up assertions and the mutant proofs |
 | `make releases-1x` | releases 1.0 to 1.2 rebuilt and signed off from commit 961d552, in `build/releases-1x/` |
-| `make mutant-proof` | the PDR proofs that stand in for sign-off's on mutants 11 and 5; the latter must fail at N_CAND 3 |
+| `make mutant-proof` | the proofs that stand in for sign-off's on mutants 11, 5, 24, 18 and 9; each but 11's must also fail on its broken copy (N_CAND 3, no contract, a mutant copy that never loads, free clocks) |
 | `make early-slot-marker`, `make early-slot-marker-1.2` | the twelve early-marker runs on this RTL; on release 1.2's sources (fails) |
 | `make record-window` | both record halves read around every change while `rec_ready` holds records back |
 | `make power-up-assertions`, `make power-up-assertions-1.2` | three bench runs from eight random power-up states each, to the bench's pass line with no assertion fired, on this RTL; on release 1.2's with its own bench (fails) |
