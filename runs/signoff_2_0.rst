@@ -107,3 +107,31 @@ own checks                     pass             pass
 
 Not checked in either run: the kit's extra DRC rules and density rules
 (density is not set, and the layout has filler cells and no metal fill).
+
+Run signoff-2.0c: release 2.0's outline in the lock
+---------------------------------------------------
+
+The locked limits now carry release 2.0's outline (``die_area_um2`` 5,660,000
+to 5,774,000 um2), so the die-area row left ``signoff/pending``. Run
+``signoff-2.0c`` was ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone
+of commit d85ffff, which changed only the limits file and the pending list.
+It took 4,001 s, with a run of the function group and the kit's extra DRC
+rules on the same machine. Its final DEF is again 7efec2ade618, and
+``runs/signoff.csv`` was rewritten with the same bytes.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1121 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 1039 s
+   SIGNOFF OPEN holyoke_rgm (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, record
+   CHECK-CLOCK insertion_ns               2.132 at spare_g23_flop/CLK                                target <= 3.0       ok
+   CHECK-CLOCK skew_ns                    0.342                                                      target <= 0.6       ok
+   TIMING MODEL PASS: 1698 figures at 3 corners within 10 ps or 2% of the routed netlist, 6 slacks under set_max_delay not compared
+
+The mutant draw is the only open item, as expected. Every own check, the
+eleven early slot marker runs of that commit, the power-up assertions and
+both mutant proofs of that commit passed, and ``make signoff`` ended with
+status 0. The record-window run, the twelfth early slot marker run and the
+proofs of mutants 9, 18 and 24 came after this commit and ran in the
+release run.
