@@ -8,22 +8,31 @@ sign-off configuration holds each equal to the one built (``[[rebuilt]]``).
 The large views are rebuilt and named, with size and SHA-256, in the
 manifest.
 
-The committed views are release 1.2's, the released design, and stay so
-until release 2.0's hand-off replaces them. Release 1.2's layout and views
-are built at commit 961d552 (``make releases-1x`` runs its ``make signoff``
-in ``build/releases-1x/``, where ``make eco2-handoff`` built them into
-``build/eco2/handoff/`` and release 1.2's sign-off configuration held them
-equal). On this line of the repository ``make handoff`` builds release 2.0's
-views into ``build/handoff/`` only; they are not committed, and release 2.0's
-sign-off configuration does not compare them with ``views/``.
+The committed views are release 2.0's, built from its final layout
+(``6_final.def`` with SHA-256 ``7efec2ade618...``, which every ``make``
+rebuilds byte for byte from the committed sources). The sign-off
+configuration's ``[[rebuilt]]`` entries hold each committed view equal to
+the one that ``make handoff`` builds into ``build/handoff/``. Run
+``signoff-2.0c`` (a ``make signoff`` at commit d85ffff, which built the same
+``6_final.def``) predates those entries: its ``rebuilt`` group was not
+applicable, so no sign-off run has compared release 2.0's committed views
+yet.
 
-Figures in this note come from the run ``make handoff`` on release 1.0's
-layout, whose ``6_final.def`` has SHA-256 ``1e5c6b817447...``, unless 1.1 is
-named. ``views/manifest.tsv`` names release 1.2's layout, the make target that
-built the views, and the last commit that changed the layout's sources:
-``rtl/``, ``constraints/``, ``flow/``, the synthesis script and settings,
-``design.json``, and for an ECO's views ``eco/`` as well (for release 1.1 its
-own files there).
+Release 1.2's views (``N_CAND`` 2, 13 macros) are no longer committed on
+this line. ``make releases-1x`` clones commit 961d552 into
+``build/releases-1x/`` and runs its ``make signoff`` there, where ``make
+eco2-handoff`` builds them into ``build/eco2/handoff/`` and release 1.2's
+sign-off configuration holds them equal to the views committed at that
+commit.
+
+Figures in this note come from ``make handoff`` on release 2.0's layout
+(6_final.def 7efec2ade618), followed by ``make check-timing-model``, unless
+the sign-off run ``signoff-2.0c`` (a ``make signoff`` at commit d85ffff) is
+named. ``views/manifest.tsv`` names the layout (``6_final.def
+7efec2ade618``), the make target that built the views (``make handoff``),
+and the last commit that changed the layout's sources, 8f794e2: the sources
+are ``rtl/``, ``constraints/``, ``flow/``, the synthesis script and settings
+(``tools/synth.tcl``, ``tools/tools.mk``) and ``design.json``.
 
 Views
 -----
@@ -75,10 +84,10 @@ Command                                      Does
 A step runs again only when the SHA-256 of its inputs changes: the routed
 DEF, the kit's LEF and Liberty files, the constraints, the sign-off
 configuration's supply taps, the bench and vectors, and the scripts under
-``handoff/``. From nothing the build takes about 10 minutes on 4 threads; the
-power virus on the netlist takes 3 of them. After a new layout: ``make
-handoff``, ``make check-timing-model``, ``make views``, then commit
-``views/``.
+``handoff/``. On release 2.0's layout the whole build took 873 s with 4
+threads; the power virus on the netlist took about 7 minutes of it and the
+IR analysis about 3. After a new layout: ``make handoff``, ``make
+check-timing-model``, ``make views``, then commit ``views/``.
 
 OpenROAD reads ``6_final.def``, which the flow writes from ``6_final.odb``,
 with the technology, cell and SRAM LEFs: it cannot read the router's
@@ -121,20 +130,22 @@ propagated clocks.
   transition at its inputs; the chip's own driver counts at the chip.
 * The SDC has no ``set_load``: with it, ``write_timing_model`` counted the
   20 fF load into the clock-to-output tables a second time (+103 ps on
-  ``hrdata[15]`` at slow, seen by the timing-model check).
+  ``hrdata[15]`` at slow in release 1.0's views, seen by the timing-model
+  check).
 * Derates are left out of the views, as ``write_timing_model`` sets them
   aside. The chip applies its own to the block's arcs.
 * Inputs have scalar setup and hold arcs; outputs have clock-to-output
   tables against load; ``clk_smp`` and ``hclk`` carry the tree's least and
   greatest insertion (``min_clock_tree_path``, ``max_clock_tree_path``).
 * A clock-to-output arc holds one table, which ``write_timing_model`` takes
-  from the latest path. In release 1.2 ``hreadyout`` and ``hresp`` also
-  have a shorter path, from their registers through one gate, beside the
-  first-edge ERROR logic (interface specification, section Clocks and
-  resets). At slow ``hresp`` rises 1.859 ns after the edge by the short path
-  and 3.078 ns by the long one. A view with the latest path alone read hold
-  at the chip 0.74 ns too late (timing-model check, ``output_min`` off at
-  both ports and all three corners). Each corner therefore has two views.
+  from the latest path. ``hreadyout`` and ``hresp`` also have a shorter
+  path, from their registers through one gate, beside the first-edge ERROR
+  logic (interface specification, section Clocks and resets). In the
+  timing-model check at slow, ``hresp`` changes 1.613 ns after the edge by
+  the short path and 2.730 ns by the long one, and ``hreadyout`` 1.773 ns
+  and 2.658 ns. A view with the latest path alone reads hold at the chip
+  too late; on release 1.2's layout it failed the timing-model check at
+  both ports and all three corners. Each corner therefore has two views.
   ``handoff/timing_model.tcl`` finds every output edge whose earliest path
   is more than 10 ps shorter than its latest, disables the other inputs of
   the gates on the earliest path, and writes a model of that path alone.
@@ -142,27 +153,46 @@ propagated clocks.
   transition tables taken from these models. The chip reads
   ``lib/holyoke_rgm.CORNER.lib`` for max delays and
   ``lib/min/holyoke_rgm.CORNER.lib`` for min delays (OpenSTA:
-  ``read_liberty -max`` and ``read_liberty -min``). In releases 1.0 and 1.1
-  no output has such a path, and the two views differ only in their first
-  line and library name.
+  ``read_liberty -max`` and ``read_liberty -min``).
+* On release 2.0's layout the two views of a corner differ in their first
+  line, their library name and eight tables, the delay and transition
+  tables of both edges at ``hreadyout`` and ``hresp``; every other arc is
+  the same. The view for min delays is earlier by these amounts, the same
+  at every load to within 1 ps:
+
+  ================ =========== =========== =========== ===========
+  Corner           hreadyout   hreadyout   hresp       hresp
+                   rise        fall        rise        fall
+  ================ =========== =========== =========== ===========
+  slow_1p08V_125C  0.535 ns    0.885 ns    1.045 ns    0.700 ns
+  typ_1p20V_25C    0.286 ns    0.502 ns    0.593 ns    0.382 ns
+  fast_1p32V_m40C  0.171 ns    0.302 ns    0.355 ns    0.223 ns
+  ================ =========== =========== =========== ===========
+
+  The transition tables differ by 3 ps at most.
 * The first line gives the mean clock arrival at the registers, from which
   the port budgets count (interface specification, section Clocks and
-  resets). At slow: ``clk_smp`` 1.5089 ns, ``hclk`` 0.5703 ns.
+  resets). At slow: ``clk_smp`` 1.8752 ns, ``hclk`` 0.6317 ns. The least and
+  greatest insertion of the rising edge are ``clk_smp`` 1.732 ns and 2.073
+  ns and ``hclk`` 0.625 ns and 0.646 ns at slow, and ``clk_smp`` 0.729 ns
+  and 0.875 ns and ``hclk`` 0.285 ns and 0.296 ns at fast.
+* The cell's ``area`` (4,949,253 um2) is ``write_timing_model``'s own
+  figure and not the die's 5,717,190 um2. The chip takes the outline from
+  the LEF abstract.
 * In the func mode these ports have no arc: ``test_mode``, ``scan_en`` and
   ``mbist_en`` (held by case analysis), ``mbist_start``, ``mbist_done`` and
   ``mbist_fail`` (idle with ``mbist_en`` low), and the AHB-Lite inputs that
   the block does not read.
-* ``rst_n`` and ``hresetn`` have setup arcs against both clocks, with the
-  clock latency in them. Sign-off bounds these asynchronous inputs by
-  ``set_max_delay 8.0 -ignore_clock_latency``, which a Liberty arc cannot
-  hold. Timed by the view, their slack reads up to 1.52 ns (slow), 0.97 ns
-  (typical) and 0.66 ns (fast) better than on the netlist. The chip bounds
-  the path to these pins itself. In release 1.0 the block took at most 1.361
-  ns at slow from the pin to the synchronisers (``rst_n`` to the ``hclk``
-  synchroniser), 0.816 ns at typical and 0.527 ns at fast, setup included. In
-  release 1.1 the other domain's synchroniser takes the counted reset, and the
-  fall from the pin reaches it through two clear arcs in 3.092 ns (``rst_n``)
-  and 2.387 ns (``hresetn``) at slow (report of the ECO paths).
+* ``rst_n`` has a setup arc against ``clk_smp`` and ``hresetn`` one against
+  ``hclk``, with the clock latency in them. Sign-off bounds these
+  asynchronous inputs by ``set_max_delay 8.0 -ignore_clock_latency``, which
+  a Liberty arc cannot hold. Timed by the view, their slack reads up to
+  1.838 ns (slow), 1.153 ns (typical) and 0.768 ns (fast) better than on the
+  netlist, each time at ``rst_n``. The chip bounds the path to these pins itself. Inside the block
+  the fall from the pin reaches the other domain's synchroniser through the
+  clear arcs of ``held`` and ``done`` in 4.583 ns (``rst_n``) and 3.962 ns
+  (``hresetn``) at slow, within the 8.0 ns bound (integration notes, section
+  Clocks and resets, which says how these were timed).
 
 Abstract
 --------
@@ -181,6 +211,10 @@ pins and obstructions; ``handoff/abstract_lef.py`` then narrows it.
 * The abstract has no antenna figures. The closing notes' rule for IHP
   applies at the chip: an antenna diode beside each of the block's inputs.
 
+On release 2.0's layout the abstract has 305 pins (the 303 signal pins, VDD
+and VSS) and 82 TopMetal1 straps as obstructions, in a 2,903.04 x 1,969.38
+um outline.
+
 IR drop
 -------
 
@@ -195,29 +229,43 @@ the sign-off configuration's ``[power]`` as 20 um voltage sources, VDD at
 1.08 V. Static drop is linear in current: the figures at 1.25 times the
 virus's power are those at its power times 1.25.
 
-Power: 35.10 mW (sequential 22.70, combinational 1.58, clock 10.20, macros
-0.67). Activity is on 149,443 of 155,509 pins; the other 6,066 are the
-unconnected ``Q_N`` outputs of scan flip-flops.
+Power: 40.30 mW (sequential 26.20, combinational 1.87, clock 11.60, macros
+0.67). Activity is on 179,716 of 187,066 pins. The other 7,350 drive
+nothing: the 7,086 unconnected ``Q_N`` outputs of scan flip-flops and the
+264 outputs of the spare cells. We listed them in a one-off read-only
+session with ``handoff/ir.tcl``'s inputs and annotation, ending in
+``report_activity_annotation -report_unannotated``.
 
-=============== ==== ======== ========= ================== ================================
+=============== ==== ======== ========= ================== =========================================
 Place           Rail At power At x 1.25 Limit              Worst at
-=============== ==== ======== ========= ================== ================================
-Whole block     VDD  2.253 mV 2.816 mV  1.6%, 2% at x 1.25 ``clkbuf_leaf_326_clk_smp``
-                     0.209%   0.261%
-Whole block     VSS  2.038 mV 2.547 mV  1.6%, 2% at x 1.25 ``u_ahb.pending[26]``
-                     0.189%   0.236%
-Clock cells     VDD  2.253 mV 2.816 mV  1.5% at x 1.25     ``clkbuf_leaf_326_clk_smp``
-Clock cells     VSS  2.038 mV 2.547 mV  1.5% at x 1.25     ``clkbuf_leaf_179_clk_smp``
-SRAM clock pins VDD  1.119 mV 1.399 mV  1.5% at x 1.25     ``u_labeler.u_lbuf_mem.u_macro``
-SRAM clock pins VSS  0.973 mV 1.216 mV  1.5% at x 1.25     ``u_labeler.u_lbuf_mem.u_macro``
-=============== ==== ======== ========= ================== ================================
+=============== ==== ======== ========= ================== =========================================
+Whole block     VDD  2.756 mV 3.445 mV  1.6%, 2% at x 1.25 ``u_frontend.in_i[1][1]``
+                     0.255%   0.319%
+Whole block     VSS  2.654 mV 3.318 mV  1.6%, 2% at x 1.25 ``u_frontend.in_q[0][2]``
+                     0.246%   0.307%
+Clock cells     VDD  2.736 mV 3.420 mV  1.5% at x 1.25     ``clkbuf_leaf_179_clk_smp``
+                     0.253%   0.317%
+Clock cells     VSS  2.586 mV 3.232 mV  1.5% at x 1.25     ``clkbuf_leaf_178_clk_smp``
+                     0.239%   0.299%
+SRAM clock pins VDD  1.422 mV 1.778 mV  1.5% at x 1.25     ``u_labeler.u_lbuf_mem.u_macro``
+                     0.132%   0.165%
+SRAM clock pins VSS  1.274 mV 1.593 mV  1.5% at x 1.25     ``u_labeler.u_lbuf_mem.u_macro``
+                     0.118%   0.148%
+=============== ==== ======== ========= ================== =========================================
 
 Limits: the limits file's ``ir_drop_pct`` (1.6% at the virus's power, 2% at
 1.25 times) and the plan's 1.5% at clock buffers and SRAM clock pins, section
-Power grid. Clock cells are the 1,160 cells that drive a clock; SRAM clock
-pins are the 34 macro inputs that a clock reaches. A macro's drop is that of
+Power grid. Clock cells are the 1,232 cells that drive a clock; SRAM clock
+pins are the 36 macro inputs that a clock reaches. A macro's drop is that of
 its supply pin's node. The maps show the worst drop in each 8 um square,
-taps as squares and the worst pin as a cross.
+taps as squares and the worst pin as a cross. The worst spots lie in the
+front end, near the middle of the west edge (x about 120 to 220 um, y about
+950 to 1,090 um).
+
+Sign-off's own ``ir`` group in run ``signoff-2.0c`` passed with its own run
+of the virus (40.15 mW). Its clock-drop check read, at 1.25 times, 3.42 mV
+(0.32%) at ``clkbuf_leaf_179_clk_smp`` on VDD and 2.21 mV (0.20%) at the
+``A_CLK`` pin of grid store 3 on VDD, against 16.20 mV (1.5%).
 
 Timing-model check
 ------------------
@@ -240,39 +288,43 @@ slack. ``handoff/check_timing_model.py`` compares the two. A figure agrees
 when the view is within 10 ps of the netlist, or within 2% of the netlist's
 figure. A figure or arc on one side alone fails, and so does a slack apart
 by more than that. The slacks under ``set_max_delay`` (``rst_n`` and
-``hresetn``, 12 figures) are printed and not compared, as stated above. It
-prints ``TIMING MODEL PASS`` or ``TIMING MODEL FAIL`` and writes
-``build/handoff/check/comparison.tsv``.
+``hresetn`` at three corners, 6 figures) are printed and not compared, as
+stated above. It prints ``TIMING MODEL PASS`` or ``TIMING MODEL FAIL`` and
+writes ``build/handoff/check/comparison.tsv``.
 
 ================== ====================== ======== ===================
 Corner             Figure                 Count    Worst difference
 ================== ====================== ======== ===================
-slow_1p08V_125C    setup at the input     133      0.0 ps
+slow_1p08V_125C    setup at the input     131      0.0 ps
 slow_1p08V_125C    hold at the input      129      0.0 ps
-slow_1p08V_125C    clock to output, late  153      -7.0 ps
-slow_1p08V_125C    clock to output, early 153      -6.0 ps
-typ_1p20V_25C      setup, hold            133, 129 0.0 ps
-typ_1p20V_25C      clock to output        153, 153 -6.3 ps, -6.0 ps
-fast_1p32V_m40C    setup, hold            133, 129 0.0 ps
-fast_1p32V_m40C    clock to output        153, 153 -7.1 ps, -7.7 ps
+slow_1p08V_125C    clock to output, late  153      -6.8 ps
+slow_1p08V_125C    clock to output, early 153      -5.8 ps
+typ_1p20V_25C      setup, hold            131, 129 0.0 ps
+typ_1p20V_25C      clock to output        153, 153 -6.1 ps, -5.7 ps
+fast_1p32V_m40C    setup, hold            131, 129 0.0 ps
+fast_1p32V_m40C    clock to output        153, 153 -6.4 ps, -6.6 ps
 ================== ====================== ======== ===================
 
-Result: ``TIMING MODEL PASS: 1704 figures at 3 corners``. The worst output
-is ``scan_out[0]``.
+Result: ``TIMING MODEL PASS: 1698 figures at 3 corners within 10 ps or 2% of
+the routed netlist, 6 slacks under set_max_delay not compared``. The worst
+output at every corner is ``scan_out[5]``, the view a few picoseconds early.
+The setup count includes ``rst_n`` and ``hresetn``, whose figures agree;
+their slacks read 0.630 ns and 1.838 ns better in the view at slow.
 
 The sign-off configuration's fault ``liberty_view_setup_arc`` turns the slow
-view's first setup arc into a hold arc. The check then prints ``TIMING MODEL
-FAIL`` with ``missing arc: setup at the input hready against hclk``; sign-off's
-faults check catches it.
+view's first setup arc, that of ``hready`` against ``hclk``, into a hold arc,
+and expects ``TIMING MODEL FAIL``. In run ``signoff-2.0c`` the faults check
+passed 11 of 11, this one included: the check exited with 2 and printed
+``TIMING MODEL FAIL``. That run's own timing-model check printed the same
+result line and the same worst figures as the table above.
 
-On release 1.2's views (``make eco2-check-timing-model``) the check prints
-``TIMING MODEL PASS: 1698 figures at 3 corners``, the worst again at
-``scan_out[0]`` (-7.6 ps, clock to output, early, at fast). With the views
-for max delays alone, before the views for min delays existed, it failed on
-six figures: ``output_min`` of ``hreadyout`` and ``hresp`` at every corner,
-the view up to 739.9 ps late (``hresp`` at slow). Release 1.2's fault
-``eco2_min_view_is_max_view`` copies the slow view for max delays over the
-one for min delays and expects that failure.
+On release 1.2's views, before the views for min delays existed, the check
+failed on six figures (``output_min`` of ``hreadyout`` and ``hresp`` at
+every corner), which is why each corner has two views. Release 2.0's
+sign-off configuration has no fault that puts the view for max delays in
+place of the one for min delays, as release 1.2's had
+(``eco2_min_view_is_max_view``), so that the check is not seen to fail on
+that error on release 2.0's views.
 
 Shift and mbist modes
 ---------------------
@@ -305,8 +357,13 @@ Limits
 ------
 
 * The Liberty views are func mode only.
+* No fault of release 2.0's sign-off configuration exercises the views for
+  min delays (above).
 * The asynchronous inputs' bound is not in the views (above).
 * The abstract has no antenna figures.
 * The figures at 1.25 times the virus's power are scaled, not solved.
-* A rebuilt GDS of an unchanged layout differs in its header's time stamp;
-  its SHA-256 in the manifest changes with it.
+* The GDS is not committed. The flow zeroes its date records
+  (``flow/gds_timestamps.py``), so a rebuilt GDS of an unchanged layout
+  keeps its SHA-256: the flow's ``6_final.gds`` of ``make handoff`` on
+  release 2.0's layout and of run ``signoff-2.0c`` are the same file
+  (``ea101521d109...``).

@@ -1,14 +1,18 @@
 Holyoke-RGM integration notes
 =============================
 
-These notes are for the chip team that places ``holyoke_rgm``. The ports,
-registers and formats are in the interface specification; the budgets and
-floorplan are in the plan; the views and their generators are in the
-hand-off note. They describe release 1.2, the released design (N_CAND 2,
-13 macros), whose views are committed. Release 2.0 (N_CAND 4, 14 macros, a
-5.717 mm2 die, the same ports and budgets) is not yet handed off; its notes
-follow with its views. Figures come from the release run named in the README
-unless a run is named here.
+``holyoke_rgm`` is one flat IHP SG13G2 block that maps the resource grid of
+one NR carrier into tags and allocation records. These notes are for the chip
+team that places release 2.0 (``N_CAND`` 4, 14 macros). The ports, registers
+and formats are in the interface specification, the budgets and floorplan in
+the plan, and the views and their generators in the hand-off note. The
+committed views (``views/``) are release 2.0's.
+
+Figures come from two runs on the same final layout: ``make handoff`` on
+release 2.0's layout (6_final.def 7efec2ade618), with ``make
+check-timing-model``, for the views, power and IR drop, and the sign-off run
+``signoff-2.0c`` (a ``make signoff`` at commit d85ffff) for the clock tree
+and the checks. Other sources are named where they are used.
 
 Block at a glance
 -----------------
@@ -16,12 +20,17 @@ Block at a glance
 =========================== ===================================================
 Item                        Value
 =========================== ===================================================
-Top module                  ``holyoke_rgm``, parameter ``N_CAND`` = 2
+Top module                  ``holyoke_rgm``, parameter ``N_CAND`` = 4
 Kit                         IHP SG13G2, slow 1.08 V 125 C, fast 1.32 V -40 C
-Macros                      13: 9 x 512x64 single-port, 2 x 512x16 and 2 x
-                            512x32 two-port, all with BIST ports
-Die                         2,755.68 x 1,874.88 um (5,166,569 um2)
-Core                        2,655.84 x 1,776.60 um
+                            (views also at typical 1.20 V 25 C)
+Cells                       40,563, and 336 spare cells
+Macros                      14, all with BIST ports: 10 x 512x64 single-port
+                            (grid store 8, reference store 2), 2 x 512x16
+                            two-port (label buffer, merge table), 2 x 512x32
+                            two-port (stats store)
+Die                         2,903.04 x 1,969.38 um (5,717,190 um2)
+Core                        2,803.20 x 1,871.10 um, 49.92 um and 49.14 um in
+                            from the die edges
 Signal layers               Metal1 to Metal5
 Supply layers               Metal5 (over the macros), TopMetal1, TopMetal2
 =========================== ===================================================
@@ -29,51 +38,60 @@ Supply layers               Metal5 (over the macros), TopMetal1, TopMetal2
 Pins
 ----
 
-Signal pins sit on Metal2 on the north and south edges and on Metal3 on the
-east and west edges. The LEF abstract keeps their shapes.
+The 303 signal pins sit on Metal2 on the north and south edges and on Metal3
+on the east and west edges, each edge's group in the widest stretch that no
+macro meets (``flow/pins.tcl``). The LEF abstract keeps their shapes. The
+spans below are the pin centres in the final DEF, along the edge from the
+die's lower left corner.
 
-====== =================================================== ===============
-Edge   Ports                                               Layer
-====== =================================================== ===============
-west   ``clk_smp`` (at the edge's centre), ``re_*`` in,    Metal3
-       ``nsb_*`` out
-east   ``tag_*`` and ``rec_valid``, ``rec_last``,          Metal3
+====== =================================================== ======= ====== =====================
+Edge   Ports                                               Layer   Pins   Span (um)
+====== =================================================== ======= ====== =====================
+west   ``clk_smp`` (at the edge's centre, y = 984.90),     Metal3  70     y 306.18 to 1,437.24
+       ``re_*`` in, ``nsb_*`` out
+east   ``tag_*``, ``rec_valid``, ``rec_last``,             Metal3  110    y 288.96 to 512.82
        ``rec_data`` out, ``rec_ready`` in
-north  ``hclk``, ``hresetn`` and the AHB-Lite ports        Metal2
-south  ``rst_n``, ``test_mode``, ``scan_en``,              Metal2
+north  ``hclk``, ``hresetn`` and the AHB-Lite ports        Metal2  100    x 854.88 to 1,224.00
+south  ``rst_n``, ``test_mode``, ``scan_en``,              Metal2  23     x 915.36 to 1,421.76
        ``scan_in``, ``scan_out``, ``mbist_*``
-====== =================================================== ===============
+====== =================================================== ======= ====== =====================
 
 Clocks and resets
 -----------------
 
 * ``clk_smp`` is 122.88 MHz and ``hclk`` 50 MHz, asynchronous to each other.
   In scan shift both carry the 25 MHz shift clock.
-* The ``clk_smp`` tree's mean arrival at the registers is 1.608 ns at the
-  slow corner, and its latest sink 1.761 ns, against the 3.0 ns that the
-  neighbours' latency budget allows. Skew over all sinks, macro clock pins
-  included, is 0.284 ns (limit 0.6 ns). The ``hclk`` tree arrives at 0.686
-  ns. The Liberty views carry each clock's least and greatest insertion.
+* At slow, the ``clk_smp`` tree's latest sink is at 2.132 ns, against the
+  3.0 ns that the neighbours' latency budget allows. Skew over all 6,833
+  sinks (6,797 register clock pins, the 24 spare flip-flops included, and 36
+  macro clock pins) is 0.342 ns (limit 0.6 ns), and no macro clock pin is
+  ahead of its leaf's registers by more than 0.001 ns (limit 0.1 ns). The
+  latest sink is a spare flip-flop (``spare_g23_flop``). These figures come
+  from the clock check of run ``signoff-2.0c``, in the mbist mode, which
+  opens the MBIST clock gates, on sign-off's slow extraction and without
+  derates.
 * Port budgets count from the mean clock arrival at the block's registers,
   so the chip balances its clock to the block's port against that arrival.
-* ``rst_n`` and ``hresetn`` are active low and asynchronous. From release 1.1
-  a low pulse of any length, down to the minimum pulse width of the cells'
-  ``RESET_B`` (0.17 ns at slow with a sharp edge), alone or together with the
-  other reset, resets its domain as a long one does. The sample domain leaves
-  reset 21 ``clk_smp`` cycles and the hclk domain 9 ``hclk`` cycles after the
-  first edge that samples the pin high, so the first element is taken at edge
-  r+22 and the first AHB transfer served at edge r+10 (interface
-  specification, section Clocks and resets). Release 1.0 needed each reset low
-  for at least 8 ``hclk`` cycles (160 ns) and left a shorter pulse
-  unspecified.
-* From release 1.2 no AHB transfer after ``hresetn`` gets OKAY without its
-  effect. The bus side leaves reset after edge r+1: a transfer sampled at r+1
-  gets ERROR, and configuration, ID and unmapped accesses are served from
-  r+2 with no wait state. A status, grid or record read or a COMMIT with bit
-  0 set sampled at r+2 to r+9 is held with ``hreadyout`` low and sent at edge
-  r+10, at most 8 extra wait states (interface specification, section Clocks
-  and resets, for every figure). In release 1.1 the slave answered OKAY with
-  no effect up to edge r+9.
+  The first line of each Liberty view gives it: at slow, ``clk_smp`` 1.8752
+  ns and ``hclk`` 0.6317 ns. The views also carry each clock's least and
+  greatest insertion, at slow ``clk_smp`` 1.732 ns and 2.073 ns and ``hclk``
+  0.625 ns and 0.646 ns (func mode, the hand-off SPEF).
+* ``rst_n`` and ``hresetn`` are active low and asynchronous. A low pulse of
+  any length, down to the minimum pulse width of the cells' ``RESET_B``
+  (0.17 ns at slow with a sharp edge, 0.85 ns with a 0.5 ns transition), alone
+  or together with the other reset, resets its domain as a long one does.
+  The chip's driver and wire decide the figure at the pin.
+* With r the first edge that samples the pin high, the sample domain leaves
+  reset after edge r+21: the first element or marker taken is the one sampled
+  at edge r+22. On the hclk side the bus side leaves reset after edge r+1 and
+  the crossing end after edge r+9 (interface specification, section Clocks
+  and resets, for every figure in this list).
+* No AHB transfer after ``hresetn`` gets OKAY without its effect. A transfer
+  sampled at r+1 gets ERROR. Configuration, ID and unmapped accesses are
+  served from r+2 as at any time. A status, grid or record read or a COMMIT
+  with bit 0 set sampled at r+2 to r+9 is held with ``hreadyout`` low and
+  sent at edge r+10, at most 8 extra wait states. While ``hresetn`` is low
+  the slave holds ``hreadyout`` high, ``hresp`` low and ``hrdata`` at 0.
 * The block relies on AHB-Lite's reset rules. Every master that can address
   the block is reset by the same ``hresetn`` pulse, stretched for any master
   whose own minimum pulse is longer than the block's. ``hresetn`` rises
@@ -84,12 +102,22 @@ Clocks and resets
   can lose its first transfer with OKAY.
 * While the sample domain is in reset, as the hclk side sees it, a crossing
   access gets ERROR and a COMMIT with bit 0 set is refused with ERROR; the
-  staged configuration keeps its values and its SLOT_SET load bit. Every
-  COMMIT write now takes at least one wait state.
+  staged configuration keeps its values and its SLOT_SET load bit. A COMMIT
+  write always takes at least one wait state, since its data decides whether
+  it crosses.
 * The chip bounds its own path to ``rst_n`` and ``hresetn``. Inside the block
-  the fall of ``rst_n`` reaches the hclk domain's synchroniser in 3.092 ns
-  at slow, and the fall of ``hresetn`` the sample domain's in 3.679 ns
-  (release 1.1: 2.387 ns; 1.0: 1.361 ns by the raw pin).
+  the fall of ``rst_n`` reaches the hclk domain's synchroniser
+  (``u_ahb.u_sample_running_sync.meta``) in 4.583 ns at slow, and the fall of
+  ``hresetn`` the sample domain's (``u_ahb.u_bus_running_sync.meta``) in
+  3.962 ns, each through the clear arcs of its own synchroniser's ``held``
+  and ``done`` and the reset tree behind ``done``. Against the 8.0 ns bound
+  of the asynchronous inputs that leaves 3.059 ns and 3.607 ns of slack.
+  We timed them in a read-only OpenROAD session on the final DEF, the slow
+  SPEF of ``make paths`` (nominal capacitance x 1.12) and the func SDC, with
+  ``sta_preset_clear_arcs_enabled`` set and the report commands of
+  ``eco/report_reset_assertion.tcl`` at commit 961d552, which timed the same
+  paths in releases 1.1 and 1.2. Without the clear arcs the timer finds no
+  path.
 * ``test_mode`` and ``mbist_en`` are static in each mode. ``mbist_start`` is
   synchronised inside; a tester raises it no earlier than 22 ``clk_smp``
   cycles after ``rst_n`` rises (edge r+22).
@@ -142,35 +170,91 @@ Power
 
 The grid takes supply from the chip's TopMetal2 straps at five taps a rail:
 three on the north edge at 1/6, 1/2 and 5/6 of the width and two on the
-south edge at 1/3 and 2/3, VDD and VSS side by side. The block's grid is a
-TopMetal1 and TopMetal2 ring (TopMetal2 20 um wide along the north and
-south sides, where the taps are), TopMetal1 and TopMetal2 straps 4 um wide
-at a 75.6 um pitch, Metal1 rails, and Metal5 stripes across the macros'
-Metal4 supply pins. VDD and VSS are pins on TopMetal2 alone.
+south edge at 1/3 and 2/3, VDD and VSS side by side, VSS on the inner track
+of the ring. The sign-off configuration's supply sources place them at
+these centres (um):
+
+==== ================================= ============ ==================== ==========
+Rail North taps, x                     North, y     South taps, x        South, y
+==== ================================= ============ ==================== ==========
+VDD  483.84, 1,451.52, 2,419.20        1,956.74     967.68, 1,935.36     12.64
+VSS  483.84, 1,451.52, 2,419.20        1,934.74     967.68, 1,935.36     34.64
+==== ================================= ============ ==================== ==========
+
+The block's grid (``flow/pdn.tcl``) is a ring 4.5 um outside the core,
+TopMetal2 20 um wide along the north and south sides and TopMetal1 5 um
+wide along the east and west sides, with TopMetal1 north-south and
+TopMetal2 east-west straps 4 um wide at a 75.6 um pitch, Metal1 rails, and
+Metal5 stripes (2 um at 20 um) across the macros' Metal4 supply pins. VDD
+and VSS are pins on TopMetal2 alone.
 
 The drop limit is 2% a rail at 1.25 times the power virus's power. It is
-shared with the chip level, since the drops add. The block's own worst
-static drop at 1.25 times is 0.26% on VDD and 0.24% on VSS, and 0.26% at any
-clock cell or SRAM clock pin, so the chip keeps at least 1.7% of the 2%.
+shared with the chip level, since the drops add. The virus (``+test=virus``
+of the bench, full-scale alternating samples, labels merging at nearly every
+cell and continuous grid readback) ran on the routed netlist, and its SAIF
+set the activity of 179,716 of 187,066 pins. The other 7,350 drive nothing:
+the scan flip-flops' 7,086 ``Q_N`` outputs and the spare cells' 264 outputs.
+At slow the virus draws 40.30 mW. The block's own worst static drop is
+0.255% on VDD and 0.246% on VSS at that power, and at 1.25 times 0.319% and
+0.307%, with 0.317% at a clock cell and 0.165% at an SRAM clock pin, so the
+chip keeps at least 1.68% of the 2%. The hand-off note gives the table.
+Sign-off's IR check in run ``signoff-2.0c``, with its own run of the virus,
+passed, and its clock-drop check read 0.32% at a clock cell and 0.20% at an
+SRAM clock pin at 1.25 times.
 
 Test
 ----
 
 Eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``): chain 7 on
-``hclk``, chains 0 to 6 on ``clk_smp``. Release 1.2 has 827 to 829 flops in
-each ``clk_smp`` chain (829 in chains 1 to 3, which took the six new
-flip-flops of the sample domain's release counter in release 1.1) and 281 on
-``hclk``, where ``u_ahb.early_transfer`` follows ``u_ahb.request_address[8]``;
-``build/releases-1x/build/flow/results/ihp-sg13g2/holyoke_rgm/eco2/scan_chains.txt`` lists them
-in order. ``u_ahb.early_transfer`` has no reset, so it shifts like any
-other flop and needs no test-mode control. ``scan_en`` has its own buffer tree. ``test_mode``
-bypasses the reset synchronisers and opens every clock gate.
+``hclk``, chains 0 to 6 on ``clk_smp``. Chains 0, 2 and 4 hold 967
+flip-flops, chains 1, 3, 5 and 6 hold 968, and chain 7 holds 313, the block's
+7,086 flip-flops in all; the flow's
+``build/flow/results/ihp-sg13g2/holyoke_rgm/base/scan_chains.txt`` lists
+them in order, position 0 next to ``scan_in``. It is rebuilt with the layout
+and is not among the hand-off views. The spare flip-flops join no chain.
+``u_ahb.early_transfer`` (chain 7) has no reset, so it shifts like any other
+flop and needs no test-mode control. ``scan_en`` has its own buffer tree.
+``test_mode`` bypasses the reset synchronisers and opens every clock gate.
 
-MBIST runs March C- on all 13 macros in parallel at ``clk_smp`` through the
+MBIST runs March C- on all 14 macros in parallel at ``clk_smp`` through the
 macros' BIST ports; a two-port macro writes through port A and reads through
 port B. With ``mbist_en`` high, which is static in the mode, a rising edge of
 ``mbist_start`` starts a run. Results are on ``mbist_done`` and
-``mbist_fail`` and per macro in status register MBIST.
+``mbist_fail`` and per macro in status register MBIST, bits 0 to 13 (grid
+store 0 to 7, reference store 0 and 1, label buffer, merge table, stats 0
+and 1).
+
+Spare cells
+-----------
+
+The layout holds 24 groups of spare cells for metal-only ECOs, one group in
+each region of a 6 x 4 grid over the core (regions of 467.2 x 467.8 um), so
+that any spot has a group within about 330 um (plan, section Spare cells).
+``flow/spares.tcl`` places them after global placement, at the free spot
+nearest each region's centre and clear of the macros' keep-out; detailed
+placement then legalises them. The groups' rows lie near y = 299, 747, 1,215
+and 1,683 um and their columns near x = 280, 747, 1,214, 1,682, 2,149 and
+2,616 um, four of them 20 um lower where a macro's keep-out meets the
+centre (the flow log's ``SPARE GROUP`` lines).
+
+A group ``spare_gN`` (N from 0, west to east and south to north) holds ten
+logic cells, ``spare_gN_inv``, ``_nand2``, ``_nor2``, ``_and2``, ``_or2``,
+``_xor2``, ``_a21oi``, ``_mux2``, ``_buf`` (``sg13g2_buf_2``) and ``_flop``
+(``sg13g2_sdfrbp_1``), and four tie cells. Three ``sg13g2_tielo`` drive the
+group's 21 idle inputs over nets ``spare_gN_tie_net0`` to ``2``, at most 8
+each, and one ``sg13g2_tiehi`` holds the flip-flop's ``RESET_B``. The
+flip-flop's clock is on ``clk_smp``, a leaf of the tree like any register.
+The gates and tie cells are ``dont_touch``. That is 336 cells, counted apart
+from the function's 40,563.
+
+A metal-only ECO keeps every cell where it is and changes only metal and
+via layers. It takes a spare's inputs off their tie net, connects them and
+the spare's output to the nets of the fix, and routes those nets again. The
+block's outline, pins and LEF abstract stay as they are; the GDS, netlists,
+SPEF, Liberty views and IR result are rebuilt by ``make handoff`` and must be
+taken again. A spare flip-flop that an ECO uses is in no scan chain unless
+the ECO stitches it in, which changes a chain's length and order. No ECO has
+used the spares yet.
 
 Modes
 -----
@@ -178,24 +262,94 @@ Modes
 The Liberty views are of the func mode, two for each corner: the chip reads
 ``views/lib/holyoke_rgm.CORNER.lib`` for max delays and
 ``views/lib/min/holyoke_rgm.CORNER.lib`` for min delays (OpenSTA:
-``read_liberty -max`` and ``read_liberty -min``). In release 1.2 they differ at
-``hreadyout`` and ``hresp``, which the clock reaches over a short path from
-their registers and a longer one through the first-edge ERROR logic: at slow
-``hresp`` changes 1.859 ns to 3.078 ns after the ``hclk`` edge at the block's
-port. A single view would give the chip's hold check the later figure.
+``read_liberty -max`` and ``read_liberty -min``). They differ at
+``hreadyout`` and ``hresp`` alone, which the clock reaches over a short path
+from their registers and a longer one through the first-edge ERROR logic.
+In the timing-model check at slow, ``hresp`` changes 1.613 ns to 2.730 ns
+after the ``hclk`` edge at the block's port, and ``hreadyout`` 1.773 ns to
+2.658 ns. The view for min delays takes those two ports' delays from the
+short path, 0.54 ns to 1.05 ns earlier than the view for max delays at slow
+(0.17 ns to 0.36 ns at fast). A single view would give the chip's hold
+check the later figure.
 
-For the shift and mbist modes the
-chip applies the block's own SDC of that mode (``views/sdc``) around the
-block, or constrains the test pins at the chip with the budgets above: in
-shift, ``scan_in`` and ``scan_out`` at 12 ns of the 40 ns shift clock on
-both clocks; in mbist, ``mbist_start``, ``mbist_done`` and ``mbist_fail`` on
-``clk_smp`` at 2.4 ns, with ``mbist_en`` held at 1.
+For the shift and mbist modes the chip applies the block's own SDC of that
+mode (``views/sdc``) around the block, or constrains the test pins at the
+chip with the budgets above: in shift, ``scan_in`` and ``scan_out`` at 12 ns
+of the 40 ns shift clock on both clocks; in mbist, ``mbist_start``,
+``mbist_done`` and ``mbist_fail`` on ``clk_smp`` at 2.4 ns, with
+``mbist_en`` held at 1.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the GDS, both netlists, SPEF at the three corners,
 the Liberty views, the LEF abstract, the SDC of each mode, the IR result
-with the power virus's activity, and a manifest. The hand-off note lists
-each with its generator; ``views/manifest.tsv`` gives each file's size and
-SHA-256.
+with the power virus's activity, and a manifest. The small views are
+committed under ``views/``, and the sign-off configuration holds each equal
+to the one built. The hand-off note lists each view with its generator;
+``views/manifest.tsv`` gives each file's size and SHA-256, the layout
+(``6_final.def`` 7efec2ade618) and commit 8f794e2, the last that changed the
+layout's sources.
+
+Release 1.2's views (``N_CAND`` 2, 13 macros, a 5.167 mm2 die) are no longer
+committed on this line. ``make releases-1x`` rebuilds them with releases 1.0
+and 1.1 from commit 961d552.
+
+Open items
+----------
+
+Release 2.0 is not signed off. Run ``signoff-2.0c`` (``make signoff`` at
+commit d85ffff, 4,001 s, on the same ``6_final.def``) ended ``SIGNOFF
+OPEN``: 29 groups passed and the mutant draw is open. The project's own
+checks that follow it passed: clock, hold buffers, clock drop, scan flush
+(8 chains), reset X-check at both levels, MBIST on the netlist, the
+timing-model check, the early slot marker runs, the power-up assertions and
+the mutant proofs. Its ``rebuilt`` group was not applicable, because that
+commit's configuration had no ``[[rebuilt]]`` entries, so the run did not
+compare committed views with built ones.
+
+* Design review DR-44 is open. The references of a slot are made during
+  the slot before, with the n_s and the configuration that slot expected
+  (interface specification, sections Per-PRB computation and Numerology and
+  slot numbering). After a SLOT_SET load, a counted missed marker, or a
+  change of candidate IDs or DMRS positions applied at a marker, the first
+  slot with the new n_s or configuration correlates against references made
+  for the old ones, and they are flagged valid all the same (bit 1 of each
+  grid cell). Its candidates are mostly 7: ``tag_cand``, each grid cell's
+  ``cand``, and the records' vote (``vote_cand`` in USER and
+  ``vote_count``). A candidate that is not 7 in that slot was found against
+  the old references.
+* The chip's software therefore discards that slot's candidates and reads
+  them from the next slot on, as the specification asks of a host that
+  changes these. A missed marker is not the host's doing: the slot after it
+  shows a bank n_s that skips one value, and the software discards that
+  slot too.
+* The tracker counts that slot, unless its error flag is set: elements that
+  arrive without their slot marker are marker errors, which flag the slot
+  that the next marker starts, and a flagged slot is not counted
+  (interface specification, sections Element stream and Numerology and slot
+  numbering). After a change of IDs
+  or DMRS positions the tracker is already back in UNARMED, and the slot,
+  with few cells that have a candidate, is not matched, so the NUM_M matched
+  slots that arm it start one slot later. A SLOT_SET load or a missed marker
+  leaves the tracker's state as it was. An ARMED tracker takes the slot as
+  collapsed when its occupancy is within OCC_TOL of MEAN, and with NUM_K at
+  1 that alone decides a false switch; in PROBATION the slot breaks the run
+  of matched slots. The software keeps NUM_K at 2 or more (reset value 3),
+  so that one such slot cannot decide a switch by itself, although it still
+  counts towards a run of collapsed slots.
+* Clearing the valid flag of such a slot is planned as a metal-only ECO
+  with the spare cells in a later release (design review, DR-44).
+* Sign-off's mutant draw catches 25 of 30 against a bar of 26 (run
+  ``signoff-2.0c``: survivors 5, 9, 11, 18 and 24, one other proved
+  equivalent). The row in the sign-off's pending list is marked as the
+  tool's: its proofs of mutants 5 and 11 end undecided, and neither mutant
+  changes an output. The project's own PDR proofs (``make mutant-proof``,
+  which passed after that run) stand in for both, and mutants 9, 18 and 24
+  are argued (verification plan, section Mutants).
+* The kit's extra DRC rules on release 2.0's layout have no verdict yet.
+  Five of the six parts ended with no marker in 290 rules, and the latch-up
+  part (LU.c, LU.c1) was still running after 16,000 s (run record Kit's
+  extra DRC rules, section Release 2.0). Sign-off runs the main rules alone,
+  which pass. Density rules were not run: the layout has filler cells and
+  no metal fill.
