@@ -14,9 +14,10 @@ rebuilds byte for byte from the committed sources). The sign-off
 configuration's ``[[rebuilt]]`` entries hold each committed view equal to
 the one that ``make handoff`` builds into ``build/handoff/``. Run
 ``signoff-2.0c`` (a ``make signoff`` at commit d85ffff, which built the same
-``6_final.def``) predates those entries: its ``rebuilt`` group was not
-applicable, so no sign-off run has compared release 2.0's committed views
-yet.
+``6_final.def``) predates those entries, so its ``rebuilt`` group was not
+applicable. The group alone (``--only rebuilt``) on the build that the
+views were copied from passed 14 of 14 items; the release run compares
+them again (``runs/release_2_0.rst``).
 
 Release 1.2's views (``N_CAND`` 2, 13 macros) are no longer committed on
 this line. ``make releases-1x`` clones commit 961d552 into
@@ -320,11 +321,16 @@ result line and the same worst figures as the table above.
 
 On release 1.2's views, before the views for min delays existed, the check
 failed on six figures (``output_min`` of ``hreadyout`` and ``hresp`` at
-every corner), which is why each corner has two views. Release 2.0's
-sign-off configuration has no fault that puts the view for max delays in
-place of the one for min delays, as release 1.2's had
-(``eco2_min_view_is_max_view``), so that the check is not seen to fail on
-that error on release 2.0's views.
+every corner), which is why each corner has two views. The fault
+``min_view_is_max_view`` copies the slow view for max delays over the one
+for min delays. With that copy made by hand in the build above, the check
+failed on two figures and exited with 2:
+
+.. code-block:: text
+
+   slow_1p08V_125C: clock to output, early hreadyout against hclk: view 2.3509 ns, netlist 1.7731 ns (+577.8 ps, at most 35.5)
+   slow_1p08V_125C: clock to output, early hresp against hclk: view 2.3100 ns, netlist 1.6129 ns (+697.1 ps, at most 32.3)
+   TIMING MODEL FAIL: 2 of 1698 figures at 3 corners off or missing (tolerance 10 ps or 2%), see build/handoff/check/comparison.tsv
 
 Shift and mbist modes
 ---------------------
@@ -357,8 +363,6 @@ Limits
 ------
 
 * The Liberty views are func mode only.
-* No fault of release 2.0's sign-off configuration exercises the views for
-  min delays (above).
 * The asynchronous inputs' bound is not in the views (above).
 * The abstract has no antenna figures.
 * The figures at 1.25 times the virus's power are scaled, not solved.

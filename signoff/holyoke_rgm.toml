@@ -28,6 +28,15 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# timing-model check: the slow view for max delays copied over the one for min delays, which hides the shorter
+# paths of hreadyout and hresp
+[[fault]]
+name = "min_view_is_max_view"
+build = "cp build/handoff/lib/holyoke_rgm.slow_1p08V_125C.lib build/handoff/lib/min/holyoke_rgm.slow_1p08V_125C.lib"
+command = "make check-timing-model"
+says = "clock to output, early hresp against hclk"
+needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.def", "build/handoff/lib/holyoke_rgm.slow_1p08V_125C.lib", "build/handoff/spef/holyoke_rgm.slow_1p08V_125C.spef", "build/handoff/spef/holyoke_rgm.typ_1p20V_25C.spef", "build/handoff/spef/holyoke_rgm.fast_1p32V_m40C.spef"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
