@@ -324,9 +324,9 @@ core at 53.00%                  2,803.20 x 1,871.10 um
 die                             2,903.04 x 1,969.38 um, 5,717,190 um2
 =============================== ============================================
 
-The locked outline goal is still release 1.x's (5,110,000 to 5,220,000
-um2); release 2.0's die area stands as a pending item until the locked
-limits carry this outline.
+The locked outline goal is this die: 5,660,000 to 5,774,000 um2, 1% either
+way of 5,717,190 um2. The sizing above, on the netlist before the freeze,
+gave a die 4.32 um narrower.
 
 Releases 1.0 to 1.2
 -------------------
