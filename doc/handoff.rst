@@ -35,6 +35,10 @@ and the last commit that changed the layout's sources, 8f794e2: the sources
 are ``rtl/``, ``constraints/``, ``flow/``, the synthesis script and settings
 (``tools/synth.tcl``, ``tools/tools.mk``) and ``design.json``.
 
+The release run ``release-2.0`` (commit f5f5c29) rebuilt the same layout
+and printed the same sign-off IR and power figures and the same own-check
+lines, so every figure here is also the release's.
+
 Views
 -----
 

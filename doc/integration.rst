@@ -13,6 +13,9 @@ release 2.0's layout (6_final.def 7efec2ade618), with ``make
 check-timing-model``, for the views, power and IR drop, and the sign-off run
 ``signoff-2.0c`` (a ``make signoff`` at commit d85ffff) for the clock tree
 and the checks. Other sources are named where they are used.
+The release run ``release-2.0`` (commit f5f5c29) rebuilt the same layout
+and printed the same sign-off IR and power figures and the same own-check
+lines, so every figure here is also the release's.
 
 Block at a glance
 -----------------
@@ -298,15 +301,16 @@ and 1.1 from commit 961d552.
 Open items
 ----------
 
-Release 2.0 is not signed off. Run ``signoff-2.0c`` (``make signoff`` at
-commit d85ffff, 4,001 s, on the same ``6_final.def``) ended ``SIGNOFF
-OPEN``: 29 groups passed and the mutant draw is open. The project's own
-checks that follow it passed: clock, hold buffers, clock drop, scan flush
-(8 chains), reset X-check at both levels, MBIST on the netlist, the
-timing-model check, the early slot marker runs, the power-up assertions and
-the mutant proofs. Its ``rebuilt`` group was not applicable, because that
-commit's configuration had no ``[[rebuilt]]`` entries, so the run did not
-compare committed views with built ones.
+Release 2.0 is not signed off. The release run ``release-2.0`` (``make
+signoff --release`` on a fresh clone of commit f5f5c29, 3,610 s, on the same
+``6_final.def``) ended ``SIGNOFF FAIL`` on the mutant draw alone: 31 checks
+passed, the ``rebuilt`` check among them, which holds every committed view
+equal to the one built. Run ``signoff-2.0c`` without ``--release`` ended
+``SIGNOFF OPEN`` on the same item. The project's own checks that follow the
+sign-off passed in both runs: clock, hold buffers, clock drop, scan flush (8
+chains), reset X-check at both levels, MBIST on the netlist, the
+timing-model check, the early slot marker runs, the record-window run, the
+power-up assertions and the mutant proofs.
 
 * Design review DR-44 is open. The references of a slot are made during
   the slot before, with the n_s and the configuration that slot expected
@@ -340,13 +344,14 @@ compare committed views with built ones.
   counts towards a run of collapsed slots.
 * Clearing the valid flag of such a slot is planned as a metal-only ECO
   with the spare cells in a later release (design review, DR-44).
-* Sign-off's mutant draw catches 25 of 30 against a bar of 26 (run
-  ``signoff-2.0c``: survivors 5, 9, 11, 18 and 24, one other proved
-  equivalent). The row in the sign-off's pending list is marked as the
-  tool's: its proofs of mutants 5 and 11 end undecided, and neither mutant
-  changes an output. The project's own PDR proofs (``make mutant-proof``,
-  which passed after that run) stand in for both, and mutants 9, 18 and 24
-  are argued (verification plan, section Mutants).
+* Sign-off's mutant draw catches 25 of 30 against a bar of 26 (runs
+  ``signoff-2.0c`` and ``release-2.0``: survivors 5, 9, 11, 18 and 24, one
+  other proved equivalent), the same at patience 20. The row in the
+  sign-off's pending list is marked as the tool's: its proofs of 9, 11 and
+  24 stop at 8 time frames and those of 5 and 18 leave empty logs. The
+  project's own proofs (``make mutant-proof``) show each of the five
+  unseen at the ports, 24 under the element-stream contract and 9 with the
+  specified clock periods (verification plan, section Mutants).
 * The kit's extra DRC rules on release 2.0's layout have no verdict yet.
   Five of the six parts ended with no marker in 290 rules, and the latch-up
   part (LU.c, LU.c1) was still running after 16,000 s (run record Kit's

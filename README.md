@@ -8,42 +8,39 @@ flat IHP SG13G2 block at 122.88 MHz with an AHB-Lite slave at 50 MHz for
 configuration, grid readback and records.
 
 This line of the repository is release 2.0: the planned four candidates
-(`N_CAND` 4), 14 SRAM macros, 40,563 cells and 336 spare cells. The cell
-count is the corrected estimate at the planned candidate count; the first
-estimate of 30,000 was nearest at `N_CAND` 2, which releases 1.0 to 1.2 ran.
+(`N_CAND` 4), 14 SRAM macros, 40,563 cells and 336 spare cells for
+metal-only ECOs. The cell count is the corrected estimate at the planned
+candidate count; the first estimate of 30,000 was nearest at `N_CAND` 2,
+which releases 1.0 to 1.2 ran.
 
-![Routed layout of release 2.0, run first-pass-2.0](doc/images/routed_2.0.png)
+![Routed layout of release 2.0 (6_final.def 7efec2ade618)](doc/images/routed_2.0.png)
 
-**The released design is release 1.2 (commit 3f4cce6)**, not signed off with
-one item open: sign-off's mutant draw, 25 of 30 against a bar of 26, under a
-row marked as a fault of the tool (its proof of mutant 11 stops at 8 time
-frames; our own PDR proof stands in). Releases 1.0 (commit 85b664a) and 1.1
-(commit e0139f2) are signed off. Commit 961d552 is the last whose `make
-signoff` rebuilds all three, with the ECO files of 1.1 and 1.2; `make
-releases-1x` clones that commit into `build/releases-1x/` and runs it there.
-Run `releases-1x` (7,229 s, on this machine) gave SIGNOFF PASS for 1.0 and
-1.1, SIGNOFF FAIL for 1.2 on the mutant draw alone, every own check passing,
-and the early slot marker case failing, as listed at that commit. The
-committed hand-off views (`views/`) are release 1.2's until release 2.0's
-hand-off replaces them.
+**The released design is release 2.0, commit f5f5c29. It is not signed off
+on one item, the mutant draw.** Run `release-2.0` was `make signoff` with
+`--release` on a fresh clone of that commit (`runs/release_2_0.rst`).
+It ended SIGNOFF FAIL on the mutant draw alone (with `--release` a pending
+row does not open its item): 31 checks passed, the committed views equal
+the ones built, and every own check passed. Run `signoff-2.0c` on the same
+layout without `--release` ended SIGNOFF OPEN on that item alone. The draw
+catches 25 of 30 against a bar of 26. Its row in `signoff/pending` is marked as the tool's: the tool's proofs
+of the five survivors stop at a fixed depth of 8 time frames or leave no
+answer, at patience 3 and at 20, while our own proofs (`make
+mutant-proof`) show that none of the five changes an output.
 
-**Release 2.0: RTL frozen at commit 8f794e2, first full pass done, not
-signed off.** Release 2.0 is release 1.2's behaviour with both ECO patches
-folded into the RTL, `N_CAND` 4, and design review DR-40 fixed: a slot marker
-after any gap following symbol 13's last element, none included, ends the
-slot as usual. It was implemented from RTL with its own floorplan (3:2 at
-53% of its netlist, the reference pair beside the Gold generator and the
-front end) and spare cells for metal-only ECOs. The first full pass (run
-`first-pass-2.0`, `runs/first_pass_2_0.rst`) met timing in every mode at slow
-and fast, IR drop, DRC and LVS; its failures were two RTL and bench faults
-fixed at the freeze, the die area against the locked outline of release 1.x,
-and the record of release 1.0's figures. Two whole runs on the frozen RTL
-followed (`runs/signoff_2_0.rst`). Run `signoff-2.0` gave the same layout
-and figures and failed only on a `signoff/pending` key that did not match
-the die-area item. Run `signoff-2.0b` (commit 87e2800, 3,707 s), with the
-key fixed, ended **SIGNOFF OPEN**: the die area and the mutant draw are
-open, and every other check and every own check passed. `runs/signoff.csv`
-is from that run.
+Release 2.0 is release 1.2's behaviour with both ECO patches folded into
+the RTL, `N_CAND` 4, and design review DR-40 fixed (a slot marker after any
+gap following symbol 13's last element ends the slot as usual). It was
+implemented from RTL with its own floorplan (3:2 at 53% of its netlist, the
+reference pair beside the Gold generator and the front end). Its hand-off
+views are in `views/` and `doc/handoff.rst`, and the integration notes in
+`doc/integration.rst`.
+
+Releases 1.0 (commit 85b664a) and 1.1 (commit e0139f2) are signed off, and
+release 1.2 (commit 3f4cce6) is not signed off on the same mutant item.
+Commit 961d552 is the last whose `make signoff` rebuilds all three, with the
+ECO files of 1.1 and 1.2; `make releases-1x` clones that commit into
+`build/releases-1x/` and runs it there (run `releases-1x`, 7,229 s: 1.0 and
+1.1 SIGNOFF PASS, 1.2 SIGNOFF FAIL on the mutant draw alone).
 
 ## Ports and modes
 
@@ -62,10 +59,11 @@ is from that run.
 
 ## Targets of release 2.0
 
-Figures are from run `first-pass-2.0` (`make signoff` at commit 0828c01,
-whose netlist the frozen commit 8f794e2 keeps cell for cell), except where
-another run is named. Runs `signoff-2.0` and `signoff-2.0b` on the frozen
-RTL gave the same figures, from a byte-identical final DEF. Release 1.2's figures are in `runs/release_1.2.rst`.
+Figures are from the release run `release-2.0` (`make signoff --release`
+on a fresh clone of commit f5f5c29), except where another run is named. Its
+final DEF is byte for byte that of the runs `signoff-2.0`, `signoff-2.0b`
+and `signoff-2.0c` on the frozen RTL. Release 1.2's figures are in
+`runs/release_1.2.rst`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -73,56 +71,50 @@ RTL gave the same figures, from a byte-identical final DEF. Release 1.2's figure
 | Record latency | at most 8,192 cycles | 3,031 cycles worst in the bench; 3,680 in the early-marker overflow run (run early-slot-marker-2.0b) | bench | met |
 | Missed PRBs at full rate | 0 | 0 | bench | met |
 | Slot marker after any gap (DR-40) | every gap, none included, as usual | 12 runs pass: gaps 13 to 0 at 30 and 60 kHz, full grids, six records a slot, switches both ways, ID changes, NPRB and DMRS-position changes, rec_ready low, label overflow; 11 of them fail on release 1.2 | early-slot-marker | met |
+| Record halves while records wait | each half answers as its phase is due | 124 reads of both halves around every change with rec_ready low, each as due | record-window | met |
 | Cells | about 30,000, at the planned N_CAND 4 | 40,563 (the corrected estimate), plus 336 spare cells | synthesis | corrected |
 | Outline | 3:2, 53% at the start | 2,903.04 x 1,969.38 um, 53.00% | floorplan check | met |
-| Die area (locked goal) | 5,110,000 to 5,220,000 um2 (release 1.x's outline) | 5,717,190 um2 | sign-off goals | open: lock is 1.x's |
+| Die area (locked goal) | 5,660,000 to 5,774,000 um2 | 5,717,190 um2 | sign-off goals | met |
 | Setup, every mode, slow | 0 ns | +0.702 ns | sign-off slack | met |
 | Hold, every mode, slow and fast | 0 ns | +0.066 ns | sign-off slack | met |
 | Uncertainty 250 ps and 0.6 ns setup, 50 ps hold; 5% OCV | in the SDC | held by sign-off's sdc check | sign-off sdc | met |
 | Sample-clock skew, every sink, macro pins included | 0.6 ns | 0.342 ns | own clock check | met |
 | Sample-clock insertion delay | 3.0 ns | 2.132 ns latest sink | own clock check | met |
 | Macro clock pin ahead of its leaf's registers | 0.1 ns | 0.001 ns | own clock check | met |
-| Static IR drop per rail at the virus's power | 1.6% (2% at 1.25 times) | 0.256% (2.77 mV) at 40.15 mW | sign-off ir | met |
-| Drop at clock buffers and SRAM clock pins, 1.25 times | 1.5% | 0.32% (clock cells), 0.21% (SRAM clock pins) | own drop check | met |
+| Static IR drop per rail at the virus's power | 1.6% (2% at 1.25 times) | 0.256% (2.76 mV) at 40.15 mW | sign-off ir | met |
+| Drop at clock buffers and SRAM clock pins, 1.25 times | 1.5% | 0.32% (clock cells), 0.20% (SRAM clock pins) | own drop check | met |
 | Hold buffers | under 10% of cell area | 2.14% | own check | met |
 | Scan shift on the final netlist | every chain flushes in order | 8 of 8 | scan flush | met |
 | MBIST on the final netlist | pass | pass | mbist-netlist | met |
 | No control output unknown after reset | RTL and netlist | failed on the bench's N_CAND 2 ID; fixed at 8f794e2, passes at both levels | reset X-check | met at freeze |
 | RTL assertions from a random power-up state | none fires, and every run passes the bench | 24 of 24 runs to the bench's pass line, none fires (run `make power-up-assertions`); 9 of 24 fire on release 1.2 (run `make power-up-assertions-1.2`) | power-up-assertions | met |
 | DRC (main rules), LVS | no marker; match | 0 markers; match | sign-off drc, lvs | met |
-| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and the control draw passed (runs `function-2.0`, `signoff-2.0`); survivors 5, 9, 11, 18, 24, all five proved unseen by our own proofs (24 under the element-stream contract, 9 with the specified clocks) | sign-off mutants; mutant-proof | open (tool) |
+| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20; the same at patience 20 (run `function-2.0-patience20`); survivors 5, 9, 11, 18, 24, all five proved unseen by our own proofs (24 under the element-stream contract, 9 with the specified clocks) | sign-off mutants; mutant-proof | open (tool) |
 | Coverage | 90% lines and branches | passes | sign-off coverage | met |
 
 ## What is open
 
-- Release 2.0 is not signed off: the die area and the mutant draw stand in
-  `signoff/pending`.
-- Sign-off's mutant draw on release 2.0's RTL is 25 of 30 against 26 (runs
-  `function-2.0`, `signoff-2.0` and `signoff-2.0b`), with release 1.2's survivors. The
-  tool's proofs of mutants 5 and 11 end undecided, though neither changes
-  an output, so the row is marked as the tool's. `make mutant-proof` proves
-  both with PDR. Mutant 5 (`request_second` inverted) toggles in the
-  inverted hold path N_CAND - 1 times before its one read, so it is unseen
-  at every even N_CAND; the proof passes at N_CAND 4 and fails at N_CAND 3,
-  so no better bench run exists for it. The same target proves mutants 9,
-  18 and 24 unseen on release 2.0, 24 under the element-stream contract and
-  9 with the specified clock periods, and sees each proof fail on a broken
-  copy.
-- The die area stands in `signoff/pending`: the locked bounds are release
-  1.x's outline, and release 2.0's 5,717,190 um2 comes from the same sizing
-  rule at N_CAND 4.
-- Design review DR-44 (references made for the wrong slot number or IDs are
-  flagged valid after a SLOT_SET load, a counted missed marker or an ID
-  change) is specified and open for a later release. DR-47 is closed: the
-  bench takes each `nsb_switch` pulse at exactly edge j+5 of its slot
-  marker.
-- Release 2.0's views, hand-off and release follow in a later job; `make
-  handoff` builds its views into `build/handoff/` only.
-- The kit's extra DRC rules on release 2.0's final layout (the DEF of both
-  sign-off runs, `runs/extra_drc.rst`) have no verdict yet. Five of the six
-  parts ended with no marker in 290 rules; the latch-up part (LU.c, LU.c1)
-  was still running after 16,000 s. Density rules were not run: the layout
-  has filler cells and no metal fill.
+- Release 2.0 is not signed off on one item, the mutant draw: 25 of 30
+  against a bar of 26, with the survivors 5, 9, 11, 18 and 24, in every run
+  on the frozen RTL. The tool's proofs of 9, 11 and 24 stop at a fixed depth
+  of 8 time frames, and those of 5 and 18 leave empty logs. A run at
+  patience 20 gave the same draw (`runs/mutants_patience_2_0.rst`), so the
+  configuration keeps patience 3 and the row stays, marked as the tool's.
+  `make mutant-proof` proves each survivor unseen at the ports it reaches
+  and sees each proof but 11's fail on a broken copy: 11 and 5 by PDR (5
+  fails at N_CAND 3, since at an even N_CAND its inverted hold path toggles
+  back before the one read), 24 by PDR under the element-stream contract, 18
+  by k-induction, and 9 by PDR with the specified clock periods (verification
+  plan, section Mutants).
+- Design review DR-44 stays open in release 2.0: references made for n_s + 1
+  with the slot before's configuration are flagged valid in the slot after a
+  SLOT_SET load, a counted missed marker or a change of IDs or DMRS
+  positions, and the tracker counts that slot. The chip's software discards
+  that slot's candidates and keeps NUM_K at 2 or more (integration notes,
+  section Open items). Clearing the flag is planned as a metal-only ECO with
+  the spare cells in a later release.
+- The kit's extra DRC rules on release 2.0's layout: EXTRA_DRC_STATE
+  Density rules were not run: the layout has filler cells and no metal fill.
 
 Known limits and weaknesses:
 
@@ -173,7 +165,7 @@ It runs the model's unit tests, generates the bench vectors, runs the bench
 with coverage and mutants through `signoff`, places the design with its
 spare cells, checks the floorplan and scan targets, runs the early sign-off
 on the placed DEF, runs the mutant proofs and proves the placed netlist
-equal to the RTL. A clean clone of commit d8822f7 passed it in 498 s, with
+equal to the RTL. A clean clone of commit f5f5c29 passed it in 624 s, with
 the function run ending open on the mutant row of `signoff/pending`.
 
 | Target | Does |
@@ -207,15 +199,15 @@ the pictures.
 
 | Path | Content |
 |---|---|
-| `doc/` | plan, interface specification, units note, verification plan, design review, integration notes and hand-off note (release 1.2's) |
+| `doc/` | plan, interface specification, units note, verification plan, design review, integration notes and hand-off note of release 2.0 |
 | `rtl/` | SystemVerilog of release 2.0, one module per file; `rtl/files.f` lists them |
 | `model/` | bit-exact reference model, scenarios, vector generator, unit tests |
 | `tb/` | self-checking top-level bench and the reset X-check and scan flush benches |
-| `tests/cases/` | the early slot marker case; `tests/faults/`: damages that show each own check failing |
+| `tests/cases/` | the early slot marker and record window cases; `tests/faults/`: damages that show each own check failing; `tests/proofs/`: the mutant proofs |
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | flow configuration and the floorplan, pin, power-grid, scan, spare-cell, clock, repair and report scripts |
 | `handoff/` | scripts of the hand-off views and the timing-model check |
-| `views/` | committed hand-off views of release 1.2 |
+| `views/` | committed hand-off views of release 2.0, held equal to `build/handoff/` by sign-off |
 | `tools/` | tool settings and scripts |
 | `signoff/` | sign-off configuration, the specification's limits and the own checks |
 | `runs/` | run table and run records |
