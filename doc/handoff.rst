@@ -16,8 +16,8 @@ the one that ``make handoff`` builds into ``build/handoff/``. Run
 ``signoff-2.0c`` (a ``make signoff`` at commit d85ffff, which built the same
 ``6_final.def``) predates those entries, so its ``rebuilt`` group was not
 applicable. The group alone (``--only rebuilt``) on the build that the
-views were copied from passed 14 of 14 items; the release run compares
-them again (``runs/release_2_0.rst``).
+views were copied from passed 14 of 14 items, and so did the release run
+``release-2.0`` (``runs/release_2_0.rst``).
 
 Release 1.2's views (``N_CAND`` 2, 13 macros) are no longer committed on
 this line. ``make releases-1x`` clones commit 961d552 into
