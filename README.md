@@ -151,6 +151,16 @@ Known limits and weaknesses:
 - After a marker cuts a symbol, the next symbol's flattening pass does not
   run and a find can exceed FIND_MAX; the cell then takes label 255 and is
   counted in FIND_ERRORS.
+- The mutant proofs rest on models: 9 on zero-delay clocks on a 4.069 ns
+  grid with hclk periods of 16.3 to 20.3 ns and synchronisers that never go
+  metastable, 18 and 24 with the numerology left free, and 18 on two lemmas
+  that k-induction proves with it (verification plan, section Mutants).
+- The fall of each reset into the other domain's synchroniser (`rst_n` 4.583
+  ns, `hresetn` 3.962 ns at slow, within the 8.0 ns bound) was timed once by
+  hand for the integration notes; no own check on this line times it.
+- The Liberty views give the block an `area` of 4,949,253 um2, the timing
+  model writer's own figure, not the die's; the chip takes the outline from
+  the LEF abstract.
 - The scan flush runs with zero delay and checks the netlist's scan
   connections against the chain list, so a list and a stitch wrong in the
   same way would pass.
