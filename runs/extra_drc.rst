@@ -95,3 +95,27 @@ The times are KLayout's own, from each part's log. The part of LU.c and
 LU.c1 took 12,283 s on release 1.2's smaller die, and had not ended when
 this record was written, so the run has no verdict yet. Density was not
 checked, as on release 1.x.
+
+Release 2.0, second run
+-----------------------
+
+The first run on release 2.0 started late in a working session and was
+stopped with it, so its latch-up part had no verdict. We ran the same
+command once more on the same layout (``make extra-drc`` in a clean clone of
+commit 0e12786, final DEF rebuilt as 7efec2ade618) at the start of a
+session, with over five hours before its end: release 1.x's latch-up part
+took 14,441 s and 12,283 s. The parts started at 22:01:58 UTC on
+2026-12-24, beside the release run and the other runs of that session.
+
+====== ==================================== ========= =================
+Part   Rules                                Markers   Time
+====== ==================================== ========= =================
+extra0 194 rules (NW.a onwards)             running   STATE0
+extra1 LU.a                                 0         1,142 s
+extra2 LU.d                                 0         946 s
+extra3 LU.d1                                0         882 s
+extra4 LU.c, LU.c1                          running   STATE4
+extra5 93 rules (M1.c onwards)              0         449 s
+====== ==================================== ========= =================
+
+The times are KLayout's own, from each part's log. VERDICT_TEXT
