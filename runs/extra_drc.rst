@@ -110,12 +110,14 @@ took 14,441 s and 12,283 s. The parts started at 22:01:58 UTC on
 ====== ==================================== ========= =================
 Part   Rules                                Markers   Time
 ====== ==================================== ========= =================
-extra0 194 rules (NW.a onwards)             running   STATE0
+extra0 194 rules (NW.a onwards)             running   over 8,300 s
 extra1 LU.a                                 0         1,142 s
 extra2 LU.d                                 0         946 s
 extra3 LU.d1                                0         882 s
-extra4 LU.c, LU.c1                          running   STATE4
+extra4 LU.c, LU.c1                          running   over 8,300 s
 extra5 93 rules (M1.c onwards)              0         449 s
 ====== ==================================== ========= =================
 
-The times are KLayout's own, from each part's log. VERDICT_TEXT
+The times are KLayout's own, from each part's log. At 00:20 UTC the part
+of 194 rules and the latch-up part were still running, so the run has no
+verdict yet.
