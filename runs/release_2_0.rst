@@ -53,6 +53,20 @@ Release 2.0 is therefore not signed off, on the mutant draw alone.
    MUTANT PROOF PASS: u_ahb.response_error inverted on entering the grid read is unseen with the specified clocks and seen with free ones
    RELEASE RUN rc=2 wall=3610 s
 
+Without the release bars
+------------------------
+
+Run ``release-2.0-open`` was ``make signoff`` without flags, once more in a
+fresh clone of commit f5f5c29 with empty build and home folders. It took
+3,563 s and ended with exit 0. Its final DEF is again 7efec2ade618, the
+sign-off ended OPEN on the mutant row alone, and every own check passed.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 794 s
+   SIGNOFF OPEN holyoke_rgm (not signed off): 31 passed; open: mutants; not applicable: frozen, levels
+   RUN rc=0 wall=3563 s
+
 Figures of release 2.0
 ----------------------
 

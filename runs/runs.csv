@@ -42,3 +42,4 @@ early-slot-marker-2.0c,dbde51a,4,rtl,,,,,,,,,,twelve early slot marker runs (the
 mutant-proof-2.0b,f0c90be,4,rtl,,,,,,,,,,make mutant-proof with the proofs of mutants 24 18 and 9: unoccupied_label contract PASS (PDR 5 s) and free FAIL at step 38 (3 s) and reach 18 s; union_min_load stream PASS (k-induction depth 30 in 5 s) and unloaded FAIL at step 58 (52 s); grid_read_error clocks PASS (PDR 51 s) and free_clocks FAIL at step 96 (3 s) and reach 25 s; with 11 and 5 in 276 s
 signoff-2.0c,d85ffff,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff --record with release 2.0's outline in the lock: SIGNOFF OPEN on the mutant draw alone (29 checks pass; goals pass); final DEF 7efec2ade618 as before; runs/signoff.csv rewritten with the same bytes; every own check passes; 4001 s
 release-2.0,f5f5c29,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff --release from a fresh clone: SIGNOFF FAIL on the mutant draw alone (31 checks pass; rebuilt 14 of 14; faults 12 of 12; record 19 of 19); final DEF 7efec2ade618; every own check passes (12 early-marker runs; record window; power-up 24 of 24; five mutant proofs); 3610 s
+release-2.0-open,f5f5c29,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff without flags from a fresh clone of the release commit: SIGNOFF OPEN on the mutant row alone (31 checks pass); final DEF 7efec2ade618; every own check passes; 3563 s

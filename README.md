@@ -20,8 +20,9 @@ on one item, the mutant draw.** Run `release-2.0` was `make signoff` with
 `--release` on a fresh clone of that commit (`runs/release_2_0.rst`).
 It ended SIGNOFF FAIL on the mutant draw alone (with `--release` a pending
 row does not open its item): 31 checks passed, the committed views equal
-the ones built, and every own check passed. Run `signoff-2.0c` on the same
-layout without `--release` ended SIGNOFF OPEN on that item alone. The draw
+the ones built, and every own check passed. Run `release-2.0-open`, `make
+signoff` without `--release` on another fresh clone of the same commit,
+ended SIGNOFF OPEN on that item alone, with every own check passing. The draw
 catches 25 of 30 against a bar of 26. Its row in `signoff/pending` is marked as the tool's: the tool's proofs
 of the five survivors stop at a fixed depth of 8 time frames or leave no
 answer, at patience 3 and at 20, while our own proofs (`make
