@@ -352,9 +352,9 @@ power-up assertions and the mutant proofs.
   project's own proofs (``make mutant-proof``) show each of the five
   unseen at the ports, 24 under the element-stream contract and 9 with the
   specified clock periods (verification plan, section Mutants).
-* The kit's extra DRC rules on release 2.0's layout have no verdict yet.
-  Five of the six parts ended with no marker in 290 rules, and the latch-up
-  part (LU.c, LU.c1) was still running after 16,000 s (run record Kit's
-  extra DRC rules, section Release 2.0). Sign-off runs the main rules alone,
+* The kit's extra DRC rules on release 2.0's layout have no verdict. In
+  two runs five of the six parts ended with no marker in 290 rules, and the
+  latch-up part (LU.c, LU.c1) had not ended after 16,000 s and 17,500 s (run
+  record Kit's extra DRC rules, section Release 2.0, second run). Sign-off runs the main rules alone,
   which pass. Density rules were not run: the layout has filler cells and
   no metal fill.

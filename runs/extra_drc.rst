@@ -110,14 +110,19 @@ took 14,441 s and 12,283 s. The parts started at 22:01:58 UTC on
 ====== ==================================== ========= =================
 Part   Rules                                Markers   Time
 ====== ==================================== ========= =================
-extra0 194 rules (NW.a onwards)             running   over 8,300 s
+extra0 194 rules (NW.a onwards)             0         8,318 s
 extra1 LU.a                                 0         1,142 s
 extra2 LU.d                                 0         946 s
 extra3 LU.d1                                0         882 s
-extra4 LU.c, LU.c1                          running   over 8,300 s
+extra4 LU.c, LU.c1                          running   over 17,500 s
 extra5 93 rules (M1.c onwards)              0         449 s
 ====== ==================================== ========= =================
 
-The times are KLayout's own, from each part's log. At 00:20 UTC the part
-of 194 rules and the latch-up part were still running, so the run has no
-verdict yet.
+The times are KLayout's own, from each part's log. Five of the six parts
+ended with no marker, 290 rules in all. The latch-up part (LU.c and LU.c1)
+had no verdict after 17,500 s, when the work had to land (02:54 UTC), and
+the end of the session stops it. So the kit's extra rules on release 2.0's
+layout have no verdict: the latch-up part ran past 16,000 s in the first
+run and past 17,500 s in the second, against 14,441 s and 12,283 s on
+release 1.x's smaller dies. A verdict needs a run of over five hours that
+the session's own limit does not cut.

@@ -43,3 +43,4 @@ mutant-proof-2.0b,f0c90be,4,rtl,,,,,,,,,,make mutant-proof with the proofs of mu
 signoff-2.0c,d85ffff,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff --record with release 2.0's outline in the lock: SIGNOFF OPEN on the mutant draw alone (29 checks pass; goals pass); final DEF 7efec2ade618 as before; runs/signoff.csv rewritten with the same bytes; every own check passes; 4001 s
 release-2.0,f5f5c29,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff --release from a fresh clone: SIGNOFF FAIL on the mutant draw alone (31 checks pass; rebuilt 14 of 14; faults 12 of 12; record 19 of 19); final DEF 7efec2ade618; every own check passes (12 early-marker runs; record window; power-up 24 of 24; five mutant proofs); 3610 s
 release-2.0-open,f5f5c29,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff without flags from a fresh clone of the release commit: SIGNOFF OPEN on the mutant row alone (31 checks pass); final DEF 7efec2ade618; every own check passes; 3563 s
+extra-drc-2.0b,0e12786,4,routed,40563,2803.20 x 1871.10,53.00,,,,,0,895699,make extra-drc on 2.0's layout again from the start of a session: five of six parts 0 markers in 290 rules (extra0 8318 s); the latch-up part LU.c and LU.c1 no verdict after 17500 s at the landing

@@ -114,11 +114,10 @@ and `signoff-2.0c` on the frozen RTL. Release 1.2's figures are in
   that slot's candidates and keeps NUM_K at 2 or more (integration notes,
   section Open items). Clearing the flag is planned as a metal-only ECO with
   the spare cells in a later release.
-- The kit's extra DRC rules on release 2.0's layout have no verdict yet
-  (`runs/extra_drc.rst`). In a second run four of six parts ended with no
-  marker; the latch-up part (LU.c, LU.c1) and the part of 194 rules were
-  still running after 8,300 s at this commit, and the first run's latch-up
-  part had not ended after 16,000 s.
+- The kit's extra DRC rules on release 2.0's layout have no verdict
+  (`runs/extra_drc.rst`). In a second run five of six parts ended with no
+  marker in 290 rules; the latch-up part (LU.c, LU.c1) had no verdict after
+  17,500 s, as in the first run after 16,000 s.
   Density rules were not run: the layout has filler cells and no metal fill.
 
 Known limits and weaknesses:
