@@ -349,17 +349,39 @@ A DMRS symbol is ready when it follows a complete symbol of the same slot
 and its first element comes at least 2 x N_CAND + 4 cycles after that
 symbol's last element, so that its first references are fetched in the gap.
 Under the input contract every DMRS symbol is ready; after a marker error it
-may not be. A slot's references are
-valid unless it is the first slot after a reset of the sample domain, or
-the slot before it lasted less than 1,024 cycles (the Gold generator fills
-them in the first 1,024 cycles of the slot before). They are made with the
-n_s and the configuration that the slot before expected for this slot
-(section Numerology and slot numbering). A slot whose n_s, candidate IDs or
-DMRS positions then differ (a SLOT_SET load, a counted missed marker, or a
-configuration applied at its marker) correlates against those references
-all the same: its cells show the references as valid, its candidates are
-mostly 7, and the tracker counts it. A host that changes these waits one
-slot before it reads the candidates.
+may not be.
+
+References valid. A slot's references are made during the slot before, with
+the n_s and the configuration that the slot before expected for this slot
+(section Numerology and slot numbering). They are valid unless one of these
+holds:
+
+* the slot is the first after a reset of the sample domain;
+* the slot before it lasted less than 1,024 cycles, since the Gold generator
+  fills them in the first 1,024 cycles of the slot before;
+* a missed marker was counted after the slot before started;
+* the slot's marker applies a SLOT_SET load, whatever the loaded value;
+* the slot's marker applies a configuration whose candidate IDs (any of the
+  N_CAND) or DMRS positions differ from those it replaces.
+
+The last three are the cases in which n_s, the IDs or the DMRS positions of
+the slot can differ from those its references were made for. A slot whose
+references are not valid behaves as the first slot after a reset:
+
+* ``cand`` is 7 in every PRB, so ``tag_cand`` and the cand field of every
+  cell are 7, and bit 1 of every cell (section Grid store and cells) is 0;
+* no cell votes, so each of its records has ``vote_count`` 0 and shows 7 in
+  USER;
+* the tracker does not count the slot (section Numerology and slot
+  numbering), while NUM_COUNTS still shows its O and A.
+
+The slot's own marker starts the fill for the next slot with the new n_s and
+configuration, so the next slot's references are valid unless an event of
+its own makes them not valid. Events that meet add nothing: a SLOT_SET load
+applied at the same marker as an ID change, a load at the first marker after
+a counted missed marker, or any of them in the first slot after a reset,
+each leave exactly one slot with references not valid. The rule is the same
+whatever the gap before the marker, none included.
 
 Noise floor and occupancy
 -------------------------
@@ -642,8 +664,9 @@ PROBATION  after a decided switch: counts matched slots in a row; after
            decided, then UNARMED
 ========== ================================================================
 
-A slot with O = 0 breaks every count. A slot with its error flag set is
-not counted at all. A change of a candidate ID, of N_CAND's
+A slot with O = 0 breaks every count. A slot with its error flag set, or
+with its references not valid (section Per-PRB computation), is not counted
+at all. A change of a candidate ID, of N_CAND's
 IDs or of the DMRS positions, applied at a slot boundary, returns the tracker
 to UNARMED.
 

@@ -328,6 +328,63 @@ The locked outline goal is this die: 5,660,000 to 5,774,000 um2, 1% either
 way of 5,717,190 um2. The sizing above, on the netlist before the freeze,
 gave a die 4.32 um narrower.
 
+Release 2.1: reference-valid ECO
+---------------------------------
+
+Release 2.1 clears the reference-valid flag of a slot whose references were
+made for another n_s or configuration, and keeps the tracker from counting
+such a slot (interface specification, section Per-PRB computation; design
+review DR-44). It is a metal-only ECO on release 2.0's routed database: the
+spare cells take the new logic, and every placed cell, fill included, keeps
+its place and size. Release 2.0's RTL and scripts stay as they are, so make
+rebuilds 2.0's database first.
+
+The change touches three registers of ``clk_smp``. Each new next state is the
+old one gated by signals that already exist as register outputs, so no
+register is added:
+
+=============================== ================================================
+Register                        Next state in 2.1
+=============================== ================================================
+``u_gold.ref_ok``               old next state and not (``cfg_slot_load`` or
+                                ``cfg_track_clear``): a SLOT_SET load or an ID
+                                or DMRS-position change, both pulses two edges
+                                after ``fe_slot_start``, clears the flag of the
+                                slot that the marker started
+``u_gold.started``              ``fe_slot_start`` when ``u_numerology.timer_due``
+                                is set, else the old next state: a counted
+                                missed marker leaves the next slot as the first
+                                after a reset
+``u_numerology.ended_error``    old next state, or ``fe_slot_end`` and not
+                                ``ref_ok``: a slot with references not valid is
+                                not counted by the tracker
+=============================== ================================================
+
+Cells and wiring:
+
+* Spares: a nor2 and an and2 for ``ref_ok``, a mux2 for ``started``, and an
+  a21oi and an inv for ``ended_error``, with ``ref_ok``'s unused inverted
+  output as the a21oi's input. The three registers stand within 30 um of
+  each other near (1,500, 750) um. The groups nearest them are those of
+  regions (2, 1) and (3, 1), about 280 um west and 190 um east; the sources
+  ``cfg_slot_load`` and ``timer_due`` stand near the western group. The
+  script picks, by query, the group with the least summed distance for each
+  register, so that no new net is longer than about 650 um.
+* Nets: the three D nets are split at the new gates, the spares' used inputs
+  leave their tie nets, and the sources gain one load each, about 16 nets in
+  all. Every other net keeps its wiring.
+* Layers: the cells' pins are on Metal1, and the new nets need one layer in
+  each direction, so Metal1 to Metal3 and the two via layers between them are
+  expected to change; the base layers and Metal4 to TopMetal2 are not.
+* Timing: each new path is a register, one or two spare gates and up to about
+  650 um of wire into a register of the same clock, against an 8.138 ns period.
+* Test: in scan shift the three registers take SCD, so the chains, their order
+  and the flush are as in 2.0; in capture the new gates are observed through
+  the registers' D. MBIST mode runs the function as it is.
+* Resets: all three registers and their sources are reset by ``rst_n``. A
+  reset of the bus domain clears the pending configuration, so it raises
+  neither pulse.
+
 Releases 1.0 to 1.2
 -------------------
 
