@@ -275,3 +275,53 @@ buses and the east pins; 16 squares on 6 squarers meet edge k+10 with the
 256 labels take about 3,600 cycles of the 8,192; the spare cells take 0.086
 points of utilization, their tie nets at most 8 loads, and the scan,
 equivalence and X-check arguments hold.
+
+Release 2.1
+-----------
+
+The specification's new text on references valid and the ECO plan of release
+2.1 (plan, section Release 2.1: reference-valid ECO) were reviewed before the
+patch was written, by working cases through release 2.0's RTL with the plan's
+next-state functions applied by hand, and by timing the three registers'
+present paths on release 2.0's netlist and hand-off parasitics. No simulation
+or routing trial was part of the review. The cases: each event at a regular
+and an early marker (0 to 13 idle cycles), events that meet, events in
+consecutive slots, slots p and p+1 of a numerology switch, the host override,
+resets of either domain in the slot, scan shift and capture, the record vote,
+the spare groups, the new wires' timing, capacitance and antenna length, and
+register-by-register equivalence.
+
+===== ===================================================== ======== ==================================================== ========================================== ========
+Id    Failing case                                          Severity Fix                                                  Test or run                                State
+===== ===================================================== ======== ==================================================== ========================================== ========
+DR-52 "Any of them in the first slot after a reset leaves   medium   specification: events that make the same slot not    ``make ref-valid``, reset cases            open
+      exactly one slot not valid" is wrong: a missed                 valid add nothing; an event of the first slot
+      marker counted in the first slot, or a commit                  counts for the second one as usual, so both of the
+      written then, also makes the second slot not                   first two slots are not valid
+      valid, which the ECO gives
+DR-53 The tracker stops counting the first slot after a     low      plan and model: the tracker counts no slot whose     ``make ref-valid``, short-slot case        open
+      reset and the slot after one shorter than 1,024                references are not valid, these two kinds included;
+      cycles, which 2.0 counted: with NUM_M 4, two                   the plan says what can be seen
+      matched slots, a short slot and a slot after it,
+      2.1 arms after two more matched slots and 2.0
+      does not; the model still counted them
+DR-54 The plan said a reset of the bus domain raises        low      plan: a commit that still applies at a marker after  reading of the text; no run at the edge    open
+      neither pulse, but a held commit whose marker                  ``hresetn`` falls raises its pulses as usual
+      comes by edge g+1 still applies and clears the
+      flag
+DR-55 "Behaves as the first slot after a reset", "shows 7   low      specification: the three outcomes listed, the rest   ``make ref-valid``, every field read back  open
+      in USER" and "NUM_COUNTS shows its A" cannot be                of the slot as usual, vote_cand bits 17:15, A = 0
+      verified as written (n_s and F are not reset)
+===== ===================================================== ======== ==================================================== ========================================== ========
+
+Cases that held: every event clears the flag at edge j+3 (j the edge of
+``fe_slot_start``), before the grid writer takes it at j+5 and before the new
+slot's first PRB context at j+11 or later; at every early marker the ended
+slot's tracker count reads its own flag before it changes at j+1; a load at
+slot p's marker is seen by the odd-slot test and the conversion; the three
+registers' setup slack at slow is 4.8 to 5.6 ns and hold at fast 0.23 to
+0.24 ns before the ECO; the longest new wire is about 340 um, 65 to 110 fF
+against 0.3 pF; equivalence holds register by register with ``timer_due`` in
+the RTL. Not checked in the review: an MBIST run during function traffic,
+which rewrites the reference store while the flag stays set, and switch
+timing at an early marker, both outside this change.

@@ -366,22 +366,29 @@ holds:
 
 The last three are the cases in which n_s, the IDs or the DMRS positions of
 the slot can differ from those its references were made for. A slot whose
-references are not valid behaves as the first slot after a reset:
+references are not valid shows the following, as the first slot after a
+reset does:
 
 * ``cand`` is 7 in every PRB, so ``tag_cand`` and the cand field of every
   cell are 7, and bit 1 of every cell (section Grid store and cells) is 0;
-* no cell votes, so each of its records has ``vote_count`` 0 and shows 7 in
-  USER;
+* no cell votes, so each of its USER records has ``vote_count`` 0 and
+  vote_cand (bits 17:15) 7;
 * the tracker does not count the slot (section Numerology and slot
-  numbering), while NUM_COUNTS still shows its O and A.
+  numbering); NUM_COUNTS shows its O, and A = 0.
 
-The slot's own marker starts the fill for the next slot with the new n_s and
-configuration, so the next slot's references are valid unless an event of
-its own makes them not valid. Events that meet add nothing: a SLOT_SET load
-applied at the same marker as an ID change, a load at the first marker after
-a counted missed marker, or any of them in the first slot after a reset,
-each leave exactly one slot with references not valid. The rule is the same
-whatever the gap before the marker, none included.
+The rest of the slot (n_s, mu, F, occupancy, labels and records) is as for a
+slot with valid references. The slot's own marker starts the fill for the
+next slot with the new n_s and configuration, so the next slot's references
+are valid unless an event of its own makes them not valid.
+
+Events that make the same slot not valid add nothing: a SLOT_SET load at the
+same marker as an ID change, a load or a configuration change at the first
+marker after a counted missed marker, or either at the first marker after a
+reset, leave that one slot with references not valid. An event of the slot
+before counts for the next one as usual: a missed marker counted during the
+first slot after a reset, or a commit written then and applied at the second
+marker, leaves both of the first two slots with references not valid. The
+rules are the same whatever the gap before the marker, none included.
 
 Noise floor and occupancy
 -------------------------

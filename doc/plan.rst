@@ -382,8 +382,22 @@ Cells and wiring:
   and the flush are as in 2.0; in capture the new gates are observed through
   the registers' D. MBIST mode runs the function as it is.
 * Resets: all three registers and their sources are reset by ``rst_n``. A
-  reset of the bus domain clears the pending configuration, so it raises
-  neither pulse.
+  reset of the bus domain discards a held commit unless the commit applies at
+  a marker that comes within the edges that section Clocks and resets of the
+  interface specification allows; a commit that applies raises its pulses as
+  usual, and its slot's references are not valid.
+
+The tracker no longer counts any slot whose references are not valid. That
+includes two kinds of slot that release 2.0 counted: the first slot after a
+reset, and the slot after one shorter than 1,024 cycles. The first changes
+nothing that can be seen unless SHARE_HI is 0; the second can change the
+tracker state in SLOT (design review DR-53).
+
+The RTL change is a patch in ``eco/`` applied to a copy of release 2.0's
+sources: ``rgm_gold`` takes ``cfg_slot_load``, ``cfg_track_clear`` and
+``timer_due``, and ``rgm_numerology`` takes ``ref_ok``. The model and the
+bench are patched alike. The ECO has its own sign-off configuration, with a
+``[frozen]`` table whose start is release 2.0's final DEF.
 
 Releases 1.0 to 1.2
 -------------------
