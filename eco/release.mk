@@ -12,9 +12,10 @@ ECO_HO = $(ECO_DIR)/handoff
 ECO_HANDOFF_VARIABLES = HO=$(ECO_HO) HO_DEF=$(ECO_RESULTS)/6_final.def HO_GDS=$(ECO_RESULTS)/6_final.gds \
   HO_BENCH=$(ECO_SRC)/tb/holyoke_rgm_tb.sv HO_VECTOR_DIR=$(ECO_VECTOR_DIR) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
   HO_BUILD_TARGET=eco-handoff HO_SOURCES="rtl constraints flow tools/synth.tcl tools/tools.mk design.json \
-  eco/ref_valid.patch eco/ref_valid.tcl eco/design.json eco/eco.mk eco/sources.mk"
+  eco/ref_valid.patch eco/ref_valid.tcl eco/design.json eco/eco.mk eco/sources.mk" \
+  HO_MANIFEST_PREVIOUS="--previous 2.0 $(HO)/manifest.tsv"
 
-eco-handoff: $(ECO_VECTOR_DIR)/done $(ECO_RESULTS)/6_final.gds
+eco-handoff: $(ECO_VECTOR_DIR)/done $(ECO_RESULTS)/6_final.gds handoff
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARIABLES)
 
 # the committed views are release 2.1's
@@ -35,8 +36,8 @@ eco-checks: $(ECO_VECTOR_DIR)/done $(ECO_SRC)/files.f
 
 # SIGN-OFF OF RELEASE 2.1
 # The sign-off tool on the ECO's configuration, then every own check of 2.1, each whatever the verdict.
-eco-signoff: $(ECO_VECTOR_DIR)/done $(ECO_RESULTS)/6_final.gds eco-paths eco-handoff
-	verdict=0; $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || verdict=$$?; \
+eco-signoff: $(ECO_VECTOR_DIR)/done $(ECO_SYNTH_DIR)/holyoke_rgm.v $(ECO_RESULTS)/6_final.gds eco-paths eco-handoff
+	verdict=0; $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) || verdict=$$?; \
 	$(MAKE) --no-print-directory -k eco-checks eco-check-timing-model ref-valid eco-early-slot-marker \
 	  eco-record-window eco-power-up-assertions eco-mutant-proof && exit $$verdict
 

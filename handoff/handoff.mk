@@ -20,6 +20,8 @@ HO_LIMITS = signoff/holyoke_rgm.limits.toml
 # the make target and the sources that the manifest names; an ECO's views add eco/
 HO_BUILD_TARGET = handoff
 HO_SOURCES = rtl constraints flow tools/synth.tcl tools/tools.mk design.json
+# an ECO's manifest says which views equal those of the release it starts from
+HO_MANIFEST_PREVIOUS =
 
 # CORNERS
 # sign-off's: slow with max RC, typical, fast with min RC. Its extraction takes the flow's nominal rules and max and
@@ -194,7 +196,7 @@ HO_MANIFEST_VIEWS = \
 
 $(HO)/manifest.tsv: $(HO_SMALL) $(HO_LARGE) handoff/manifest.py FORCE
 	python3 handoff/manifest.py --layout $(HO_DEF) --stamp $(HO_WORK)/layout.sha256 --target $(HO_BUILD_TARGET) \
-	  --sources $(HO_SOURCES) --out $@.new $(HO_MANIFEST_VIEWS)
+	  --sources $(HO_SOURCES) $(HO_MANIFEST_PREVIOUS) --out $@.new $(HO_MANIFEST_VIEWS)
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 handoff: $(HO)/manifest.tsv

@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--target", default="handoff", help="the make target that builds the views")
     parser.add_argument("--sources", nargs="+", default=list(LAYOUT_SOURCES), help="the layout's source paths")
+    parser.add_argument("--previous", nargs=2, metavar=("RELEASE", "MANIFEST"),
+                        help="another release's manifest; a last column says whether each view is the same")
     args = parser.parse_args()
 
     if not args.layout.is_file():
@@ -58,7 +60,19 @@ def main():
             fail(f"no layout source {source}")
     run = f"make {args.target}, layout {args.layout.name} {layout_sha[:12]}"
     commit = layout_commit(args.sources)
-    rows = ["\t".join(COLUMNS)]
+    previous = {}
+    if args.previous:
+        release, manifest = args.previous
+        if not Path(manifest).is_file():
+            fail(f"no manifest {manifest} of release {release}")
+        for line in Path(manifest).read_text().splitlines()[2:]:
+            fields = line.split("\t")
+            if len(fields) < len(COLUMNS):
+                fail(f"{manifest}: a row with {len(fields)} fields: {line!r}")
+            previous[fields[0]] = fields[COLUMNS.index("sha256")]
+        if not previous:
+            fail(f"{manifest} lists no view")
+    rows = ["\t".join(COLUMNS + (("against release " + args.previous[0],) if args.previous else ()))]
     for name, file, use, generator in args.view:
         path = Path(file)
         if not path.is_file():
@@ -66,7 +80,10 @@ def main():
         for field in (name, file, use, generator):
             if "\t" in field or "\n" in field:
                 fail(f"a tab or line break in {field!r}")
-        rows.append("\t".join([name, file, use, generator, run, commit, str(path.stat().st_size), sha256(path)]))
+        row = [name, file, use, generator, run, commit, str(path.stat().st_size), sha256(path)]
+        if args.previous:
+            row.append("new" if name not in previous else "same" if previous[name] == row[-1] else "changed")
+        rows.append("\t".join(row))
     args.out.write_text(f"# holyoke_rgm hand-off views: handoff/manifest.py\n" + "\n".join(rows) + "\n")
     print(f"HANDOFF manifest: {len(rows) - 1} views, {run}, commit {commit}, {args.out}")
 
