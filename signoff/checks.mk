@@ -4,7 +4,7 @@
 
 include tools/checks.mk
 
-.PHONY: check-clock check-hold-buffers check-clock-drop scan-flush reset-xcheck mbist-netlist checks
+.PHONY: check-clock check-hold-buffers check-clock-drop check-reset-fall scan-flush reset-xcheck mbist-netlist checks
 
 # INPUTS
 # release 1.0's layout, sign-off run, RTL and benches by default; another layout's are given on make's command line
@@ -32,6 +32,8 @@ HOLD_AREA_PCT = 10
 CLOCK_DROP_PCT = 1.5
 CLOCK_DROP_SUPPLY_V = 1.08
 CLOCK_DROP_SCALE = 1.25
+# reset fall into the other domain: the specification's limit on a crossing between hclk and clk_smp
+RESET_FALL_NS = 8.0
 
 $(CHECKS_SCRATCH):
 	mkdir -p $@
@@ -61,6 +63,20 @@ check-clock-drop: | $(CHECKS_SCRATCH)
 	python3 signoff/checks/clock_drop.py --cells $(CHECKS_SCRATCH)/clock_cells.tsv --voltages $(SIGNOFF_OUT)/ir \
 	  --supply $(CLOCK_DROP_SUPPLY_V) --scale $(CLOCK_DROP_SCALE) --limit-pct $(CLOCK_DROP_PCT)
 
+# RESET FALL
+# Each reset pin's fall through its synchroniser's clear arcs to the other domain's first synchroniser stage, func
+# mode at the slow corner. The flow's final extraction is read with its capacitance scaled to max RC, as the worst
+# paths are (flow/backend.mk), because every build and every copy of the project holds it. Sign-off's slow
+# extraction, with its own via resistances, can be given as RESET_FALL_SPEF.
+RESET_FALL_PATHS = rst_n hclk u_ahb.u_sample_running_sync.meta* hresetn clk_smp u_ahb.u_bus_running_sync.meta*
+RESET_FALL_SPEF ?= $(CHECKS_SCRATCH)/reset_fall.slow.spef
+check-reset-fall: | $(CHECKS_SCRATCH)
+	awk -v scale=$(cap_scale_slow_1p08V_125C) '!done && /^\*C_UNIT [0-9.]+ PF$$/ { $$2 = $$2 * scale; done = 1 } \
+	  { print } END { exit !done }' $(FINAL_SPEF) > $(CHECKS_SCRATCH)/reset_fall.slow.spef
+	CHECK_ODB=$(abspath $(FINAL_ODB)) CHECK_SPEF=$(abspath $(RESET_FALL_SPEF)) \
+	CHECK_SDC=$(abspath constraints/func.sdc) CHECK_BOUND_NS=$(RESET_FALL_NS) CHECK_RESET_PATHS='$(RESET_FALL_PATHS)' \
+	  $(call check_pnr_run,signoff/checks/reset_fall.tcl,check_reset_fall)
+
 # SCAN FLUSH
 # every chain of the flow's chain list flushed on the routed netlist
 scan-flush: | $(CHECKS_SCRATCH)
@@ -79,4 +95,4 @@ mbist-netlist:
 
 # ALL CHECKS
 # each runs even when another fails (make -k checks)
-checks: check-clock check-hold-buffers check-clock-drop scan-flush reset-xcheck mbist-netlist
+checks: check-clock check-hold-buffers check-clock-drop check-reset-fall scan-flush reset-xcheck mbist-netlist
