@@ -181,6 +181,14 @@ command = "tests/faults/signoff_ir.sh build/signoff/clock_drop && make check-clo
 says = "CHECK-DROP MISS: VDD tree cells"
 needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.odb", "build/vectors/virus/stim.txt"]
 
+# reset fall: every wire of the final extraction at ten times its resistance and capacitance
+[[fault]]
+name = "reset_fall_wires_scaled"
+build = "sed -i -e 's/^\\*R_UNIT 1 OHM$/*R_UNIT 10 OHM/' -e 's/^\\*C_UNIT 1 PF$/*C_UNIT 10 PF/' build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.spef && grep -q '^\\*C_UNIT 10 PF$' build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.spef"
+command = "make check-reset-fall"
+says = "CHECK-RESET-FALL MISS: rst_n -> u_ahb.u_sample_running_sync.meta$_DFF_P_/D"
+needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.odb", "build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.spef"]
+
 # scan flush: the scan input of the middle flop of chain 3 tied low in the final netlist
 [[fault]]
 name = "scan_in_cut"
