@@ -1,5 +1,6 @@
 import argparse
 import csv
+import re
 import sys
 from pathlib import Path
 
@@ -20,6 +21,76 @@ KINDS = {
 
 class CannotRun(Exception):
     pass
+
+
+def die_area(path):
+    """Area of the DEF's DIEAREA in um2, a rectangle or a polygon, with its width and height."""
+    if not path.is_file():
+        raise CannotRun(f"no DEF {path}")
+    units, words = None, None
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(fields[3])
+            elif fields[:1] == ["DIEAREA"]:
+                words = fields[1:]
+                while ";" not in words:
+                    more = stream.readline()
+                    if not more:
+                        raise CannotRun(f"{path}: DIEAREA never ends")
+                    words += more.split()
+                break
+            elif fields[:1] == ["COMPONENTS"]:
+                break
+    if units is None or words is None:
+        raise CannotRun(f"{path}: no UNITS DISTANCE MICRONS or DIEAREA before the components")
+    try:
+        numbers = [float(word) for word in words[:words.index(";")] if word not in ("(", ")")]
+    except ValueError:
+        raise CannotRun(f"{path}: unreadable DIEAREA {' '.join(words)}")
+    points = list(zip(numbers[0::2], numbers[1::2]))
+    if len(numbers) % 2 or len(points) < 2:
+        raise CannotRun(f"{path}: unreadable DIEAREA {' '.join(words)}")
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    twice = sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))
+    width = (max(x for x, _ in points) - min(x for x, _ in points)) / units
+    height = (max(y for _, y in points) - min(y for _, y in points)) / units
+    return abs(twice) / 2 / units / units, width, height
+
+
+def view_area(path):
+    """The block cell's area in a Liberty view, as a number and as written."""
+    if not path.is_file():
+        raise CannotRun(f"no view {path}")
+    head = re.search(r'\bcell\s*\(\s*"?holyoke_rgm"?\s*\)\s*{([^{}]*)', path.read_text())
+    if not head:
+        raise CannotRun(f"{path}: no cell holyoke_rgm")
+    found = re.findall(r"\barea\s*:\s*([-+0-9.eE]+)\s*;?", head.group(1))
+    if len(found) != 1:
+        raise CannotRun(f"{path}: {len(found)} area attributes at the head of cell holyoke_rgm")
+    try:
+        return float(found[0]), found[0]
+    except ValueError:
+        raise CannotRun(f"{path}: unreadable area {found[0]}")
+
+
+def compare_areas(die_def, views):
+    """Prints each view's area against the die's; returns the faults. A view may differ by its last digit's rounding."""
+    die, width, height = die_area(die_def)
+    faults = []
+    for path in views:
+        area, written = view_area(path)
+        decimals = len(written.split(".")[1]) if "." in written else 0
+        allowed = 0.5 * 10 ** -decimals + 1e-9
+        state = abs(area - die) <= allowed
+        print(f"{str(path):54} area {written} um2, die {die:.4f} um2 ({width:.3f} x {height:.3f} um) "
+              f"{'ok' if state else 'off'}")
+        if not state:
+            faults.append(f"{path}: area {written} um2 against the die's {die:.4f} um2 from {die_def.name}")
+    return faults
 
 
 def read_figures(path):
@@ -91,11 +162,14 @@ def main():
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "NETLIST", "MODEL"),
                         help="a corner's name and its figure tables")
     parser.add_argument("--report", type=Path, required=True, help="every figure of both, with the difference")
+    parser.add_argument("--die-def", type=Path, required=True, help="the routed DEF, whose die area the views carry")
+    parser.add_argument("--view", type=Path, action="append", required=True, help="a Liberty view whose area is held")
     args = parser.parse_args()
 
-    faults, uncompared = [], []
+    faults, uncompared, area_faults = [], [], []
     total = 0
     try:
+        area_faults = compare_areas(args.die_def, args.view)
         with open(args.report, "w", newline="") as stream:
             report = csv.writer(stream, delimiter="\t", lineterminator="\n")
             report.writerow(["corner", "kind", "port", "clock", "bound", "netlist_ns", "view_ns", "difference_ps",
@@ -111,15 +185,18 @@ def main():
 
     for line in uncompared:
         print(f"  {line}")
-    for fault in faults:
+    for fault in faults + area_faults:
         print(f"  {fault}")
     corners = len(args.corner)
     if faults:
         print(f"TIMING MODEL FAIL: {len(faults)} of {total} figures at {corners} corners off or missing "
               f"(tolerance 10 ps or 2%), see {args.report}")
+    if area_faults:
+        print(f"TIMING MODEL FAIL: {len(area_faults)} of {len(args.view)} views with an area other than the die's")
+    if faults or area_faults:
         sys.exit(1)
     print(f"TIMING MODEL PASS: {total} figures at {corners} corners within 10 ps or 2% of the routed netlist, "
-          f"{len(uncompared)} slacks under set_max_delay not compared")
+          f"{len(uncompared)} slacks under set_max_delay not compared, {len(args.view)} views with the die's area")
 
 
 if __name__ == "__main__":

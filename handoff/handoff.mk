@@ -215,7 +215,8 @@ views: handoff
 
 # TIMING MODEL CHECK
 # Each corner's Liberty view in a wrapper against the routed netlist with that corner's SPEF, func mode, at the
-# budgets of constraints/func.sdc. It reads build/handoff as it stands and builds nothing.
+# budgets of constraints/func.sdc, and each view's cell area against the routed DEF's die. It reads build/handoff
+# as it stands and builds nothing.
 HO_CHECK = $(HO)/check
 
 check-timing-model:
@@ -237,5 +238,6 @@ check-timing-model:
 	    HANDOFF_WRAPPER=$(abspath $(HO_CHECK)/wrapper.v) \
 	    HANDOFF_SDC=$(abspath $(HO_WORK)/func.check.sdc) HANDOFF_FIGURES=$(abspath $(HO_CHECK)/model.$(c).tsv)) \
 	    || { tail -5 $(HO_LOGS)/check.model.$(c).log; echo "TIMING MODEL FAIL: cannot run the view at $(c)"; exit 1; };)
-	@python3 handoff/check_timing_model.py --report $(HO_CHECK)/comparison.tsv \
-	  $(foreach c,$(HO_CORNERS),--corner $(c) $(HO_CHECK)/netlist.$(c).tsv $(HO_CHECK)/model.$(c).tsv)
+	@python3 handoff/check_timing_model.py --report $(HO_CHECK)/comparison.tsv --die-def $(HO_DEF) \
+	  $(foreach c,$(HO_CORNERS),--corner $(c) $(HO_CHECK)/netlist.$(c).tsv $(HO_CHECK)/model.$(c).tsv) \
+	  $(foreach c,$(HO_CORNERS),--view $(HO)/lib/holyoke_rgm.$(c).lib --view $(HO)/lib/min/holyoke_rgm.$(c).lib)

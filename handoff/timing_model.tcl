@@ -121,6 +121,13 @@ puts $result
 foreach {flag name clock transition model} $arguments { file delete $model }
 set early_ports [lsort -unique [lmap edge $edges { lindex $edge 0 }]]
 
+# DIE AREA
+# write_timing_model gives the cell the area of its instances; the views carry the die's, from the routed DEF
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+
 # GENERATOR LINES
 set source "write_timing_model in handoff/timing_model.tcl, from the routed DEF and the hand-off SPEF, SDC without\
  set_driving_cell and set_load; mean clock arrival at the registers: [join $arrivals {, }]"
@@ -129,6 +136,10 @@ foreach {path line} [list $::env(HANDOFF_LIB) "for max delays" $::env(HANDOFF_MI
   set stream [open $path]
   set text [read $stream]
   close $stream
+  if {![regsub {(\n[ \t]*cell[ \t]*\([ \t]*"?holyoke_rgm"?[ \t]*\)[ \t]*\{[ \t]*\n[ \t]*area[ \t]*:[ \t]*)[0-9.]+[ \t]*;?} \
+         $text "\\1$die_area;" text]} {
+    handoff_fail "$path: no area line at the head of cell holyoke_rgm"
+  }
   set stream [open $path w]
   puts $stream "/* holyoke_rgm, mode func, corner $::env(HANDOFF_CORNER), $line: $source */"
   puts -nonewline $stream $text
