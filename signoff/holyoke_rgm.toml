@@ -37,6 +37,14 @@ command = "make check-timing-model"
 says = "clock to output, early hresp against hclk"
 needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.def", "build/handoff/lib/holyoke_rgm.slow_1p08V_125C.lib", "build/handoff/spef/holyoke_rgm.slow_1p08V_125C.spef", "build/handoff/spef/holyoke_rgm.typ_1p20V_25C.spef", "build/handoff/spef/holyoke_rgm.fast_1p32V_m40C.spef"]
 
+# timing-model check: the writer's own area put back into the typical view for max delays, in place of the die's
+[[fault]]
+name = "view_area_not_die"
+build = "sed -i 's/^\\([[:space:]]*area : \\)[0-9.]*;$/\\14949253.000;/' build/handoff/lib/holyoke_rgm.typ_1p20V_25C.lib && grep -q 'area : 4949253.000;' build/handoff/lib/holyoke_rgm.typ_1p20V_25C.lib"
+command = "make check-timing-model"
+says = "area 4949253.000 um2 against the die's 5717188.9152 um2"
+needs = ["build/flow/results/ihp-sg13g2/holyoke_rgm/base/6_final.def", "build/handoff/lib/holyoke_rgm.typ_1p20V_25C.lib", "build/handoff/spef/holyoke_rgm.slow_1p08V_125C.spef", "build/handoff/spef/holyoke_rgm.typ_1p20V_25C.spef", "build/handoff/spef/holyoke_rgm.fast_1p32V_m40C.spef"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
