@@ -159,12 +159,22 @@ Known limits and weaknesses:
   grid with hclk periods of 16.3 to 20.3 ns and synchronisers that never go
   metastable, 18 and 24 with the numerology left free, and 18 on two lemmas
   that k-induction proves with it (verification plan, section Mutants).
-- The fall of each reset into the other domain's synchroniser (`rst_n` 4.583
-  ns, `hresetn` 3.962 ns at slow, within the 8.0 ns bound) was timed once by
-  hand for the integration notes; no own check on this line times it.
-- The Liberty views give the block an `area` of 4,949,253 um2, the timing
-  model writer's own figure, not the die's; the chip takes the outline from
-  the LEF abstract.
+- The fall of each reset reaches the other domain's first synchroniser
+  stage through two clear arcs, which sign-off's timing leaves out.
+  `make check-reset-fall` times it in func mode at slow, on the flow's
+  extraction at max RC, against the 8.0 ns limit. On release 2.0's build
+  (commit 0c945fc) `rst_n` arrives at 4.583 ns and `hresetn` at 3.962 ns,
+  with 3.058 ns and 3.607 ns of slack after the first stage's setup time.
+  Sign-off's own slow extraction in that build gives 4.560 ns and 3.927 ns
+  (the same target with `RESET_FALL_SPEF`). The mbist mode is not timed by
+  this check.
+- Views built from this tree give the block the die's `area` (5,717,188.915
+  um2 from the routed DEF), and `make check-timing-model` fails on any
+  other. The views in `views/` are still release 2.0's, with the timing
+  model writer's own 4,949,253 um2, so sign-off's rebuilt check fails on the
+  six Liberty views and the manifest until they are renewed (`signoff run
+  --only rebuilt` at commit 34c0673 after `make handoff`: 7 of 14 items
+  fail, each Liberty view on `holyoke_rgm/area`).
 - The scan flush runs with zero delay and checks the netlist's scan
   connections against the chain list, so a list and a stitch wrong in the
   same way would pass.
@@ -195,7 +205,7 @@ the function run ending open on the mutant row of `signoff/pending`.
 | `make paths` | the five worst setup and hold paths of each mode at slow and fast |
 | `make handoff` | the hand-off views into `build/handoff/` |
 | `make bench`, `make bench-ncand`, `make function` | the bench through `signoff`; at N_CAND 2 and 6; with coverage and mutants |
-| `make checks`, `make check-timing-model` | clock, hold buffers, clock drop, scan flush, reset X-check, MBIST on the netlist; Liberty views against the netlist |
+| `make checks`, `make check-timing-model` | clock, hold buffers, clock drop, reset fall, scan flush, reset X-check, MBIST on the netlist; Liberty views against the netlist and the die's area |
 | `make extra-drc EXTRA_DRC_RESULTS=...` | the kit's extra DRC rules alone on a final layout |
 
 `build/` is a link to a cache folder outside the repository.
