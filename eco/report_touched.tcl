@@ -56,5 +56,34 @@ if {[info exists ::env(PATHS_PORTS)]} {
       $slack $start [expr {$arrival - $start}] - - $from $port]
   }
 }
+
+# THROUGH THE SPARES
+# the same table for the touched nets that a spare gate drives, which carry every new path
+set spare_nets {}
+foreach net $nets {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match spare_g* [get_full_name $cell]] && ![string match sg13g2_tie* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      lappend spare_nets $net
+    }
+  }
+}
+if {[llength $spare_nets] == 0} { error "report_touched: no touched net is driven by a spare gate" }
+puts $report "\nthrough the [llength $spare_nets] nets that spare gates drive"
+set spare_count 0
+foreach end [sta::find_timing_paths -through $spare_nets -path_delay $side -group_path_count $::env(PATHS_COUNT) \
+               -endpoint_path_count 1 -sort_by_slack] {
+  set slack [sta::time_sta_ui [$end slack]]
+  set arrival [sta::time_sta_ui [$end data_arrival_time]]
+  set start [sta::path_property [lindex [sta::path_end_property $end points] 0] arrival]
+  set capture [sta::time_sta_ui [$end target_clk_delay]]
+  set skew [sta::time_sta_ui [$end clk_skew]]
+  set from [sta::get_full_name [sta::path_end_property $end startpoint]]
+  set to [sta::get_full_name [sta::path_end_property $end endpoint]]
+  puts $report [format "%-5s %-6s %-5s %8.3f %8.3f %8.3f %8.3f %8.3f  %s -> %s" $::env(PATHS_MODE) $corner $check \
+    $slack $start [expr {$arrival - $start}] $capture $skew $from $to]
+  incr spare_count
+}
 close $report
 if {$count == 0} { error "report_touched: no timed path through the [llength $nets] touched nets" }
+if {$spare_count == 0} { error "report_touched: no timed path through the spare gates" }
