@@ -28,6 +28,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/layout.sha256
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	/usr/bin/time -f 'eco: %e s' $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/ref_valid.tcl) RUN_LOG_NAME_STEM=6_0_eco $(ECO_START)
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	# no flop moves and no scan pin changes, so the chains are release 2.0's
+	cp $(ORFS_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	/usr/bin/time -f 'eco final: %e s' $(ECO_ORFS) do-6_report
 	/usr/bin/time -f 'eco gds: %e s' $(ECO_ORFS) do-gds
 	python3 flow/gds_timestamps.py $(ECO_RESULTS)/6_final.gds
