@@ -44,3 +44,4 @@ signoff-2.0c,d85ffff,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,
 release-2.0,f5f5c29,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff --release from a fresh clone: SIGNOFF FAIL on the mutant draw alone (31 checks pass; rebuilt 14 of 14; faults 12 of 12; record 19 of 19); final DEF 7efec2ade618; every own check passes (12 early-marker runs; record window; power-up 24 of 24; five mutant proofs); 3610 s
 release-2.0-open,f5f5c29,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff without flags from a fresh clone of the release commit: SIGNOFF OPEN on the mutant row alone (31 checks pass); final DEF 7efec2ade618; every own check passes; 3563 s
 extra-drc-2.0b,0e12786,4,routed,40563,2803.20 x 1871.10,53.00,,,,,0,895699,make extra-drc on 2.0's layout again from the start of a session: five of six parts 0 markers in 290 rules (extra0 8318 s); the latch-up part LU.c and LU.c1 no verdict after 17500 s at the landing
+eco-ref-valid,6cdca0d,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make eco-layout on release 2.0's routed database (release 2.1 reference valid ECO): spare group 8 nor2 and2 mux2 a21oi and inv reconnected; 0 cells added removed resized or moved; 18 nets rerouted (17 with changed pins and net14040) with every other net held; Metal1 Via1 Metal2 Via2 Metal3 change; frozen 15 of 15 and layout (eco-frozen); slack and electrical (eco-timing); drc and lvs (eco-decks); worst through the spares +3.655 ns setup at slow and +0.327 ns hold at fast; DEF 70421a899d8e

@@ -2,6 +2,8 @@ include = "signoff/holyoke_rgm.limits.toml"
 design = "$design"
 patience = 3
 
+# the patched RTL's design file and synthesis; until they exist, a run can name release 2.0's with
+# -D design=design.json -D synth=build/synth/holyoke_rgm.v
 [vars]
 design = "eco/design.json"
 synth = "build/eco/synth/holyoke_rgm.v"
