@@ -265,9 +265,11 @@ def released_at(gap):
 # new IDs apply at an early marker. The ended slot is counted first and the change then returns the tracker to
 # UNARMED (interface specification, section Numerology and slot numbering). With NUM_M 1 the order shows in
 # SLOT: UNARMED through the slot after the change, ARMED again once that slot is counted. A clear before the
-# count would leave ARMED, no clear at all too. The slot after the change correlates against references made
-# with the old IDs, and the one after it follows the new ones, which the tags and cells show in their cand.
-# This run reads every cell of each ended bank.
+# count would leave ARMED, no clear at all too. Up to release 2.0 the slot after the change correlates against
+# references made with the old IDs, and the one after it follows the new ones, which the tags and cells show in
+# their cand. From release 2.1 the slot after the change has its references not valid (interface
+# specification, section Per-PRB computation): it finds no candidate and is not counted, so one more slot
+# arms the tracker again before the next change. This run reads every cell of each ended bank.
 def run_ids(run):
     nprb = 16
     carrier = sc.Carrier(ns=0)
@@ -291,17 +293,28 @@ def run_ids(run):
         if sym == 0:
             sc.require(run.block.tracker.state == rm.UNARMED, "the change returns the tracker to UNARMED")
 
-    # candidates of the occupied cells; a noise PRB can pass by chance
+    # Candidates of the occupied cells; a noise PRB can pass by chance. With six reference points a PRB, another
+    # candidate's sequence can match a user's up to a phase, so one or two cells may pass with that candidate.
     def found(turn):
         tags = run.block.tags[-14 * nprb:]
-        cands = {entry[4] for entry in tags if entry[0] == "T" and entry[3] and entry[4] != rm.CAND_NONE}
-        return cands == {(-turn) % rm.N_CAND, (1 - turn) % rm.N_CAND}
+        passed = [entry[4] for entry in tags if entry[0] == "T" and entry[3] and entry[4] != rm.CAND_NONE]
+        wanted = {(-turn) % rm.N_CAND, (1 - turn) % rm.N_CAND}
+        return wanted <= set(passed) and sum(cand not in wanted for cand in passed) <= 2
+
+    def found_none():
+        tags = run.block.tags[-14 * nprb:]
+        return all(entry[4] == rm.CAND_NONE for entry in tags if entry[0] == "T")
 
     for turn, gap in enumerate(GAPS, 1):
         checks.emit(carrier, nprb, gap, host=rotate(turn))
         sc.require(found(turn - 1), "the slot of the change finds the IDs before it")
         checks.emit(carrier, nprb, host=unarmed)
-        sc.require(found(turn - 1), "the slot after the change still finds the old IDs")
+        if run.block.slot.refs_valid:
+            sc.require(found(turn - 1), "the slot after the change still finds the old IDs")
+        else:
+            sc.require(found_none(), "the slot after the change, its references not valid, finds no candidate")
+            checks.emit(carrier, nprb)
+            sc.require(found(turn) and run.block.tracker.state == rm.ARMED, "the next slot finds the new IDs and arms")
     checks.emit(carrier, nprb)
     sc.require(found(len(GAPS)), "the next slot finds the new IDs")
     checks.finish()
