@@ -198,18 +198,25 @@ power-up-assertions: vectors
 # N_CAND 4; the same proof at N_CAND 3 must find a difference. Mutant 24 holds under the element-stream contract
 # and must fail without it; mutant 18 holds for any element stream; mutant 9 holds with the specified clock
 # periods and must fail with free clocks. Each proof ends in well under five minutes, so all of them run here.
+# The proofs read their RTL from MUTANT_PROOF_RTL, through a copy of each script with that folder in its file
+# list (the same script for rtl/).
 MUTANT_PROOF_DIR = build/proofs
+MUTANT_PROOF_RTL = rtl
+MUTANT_PROOFS = read_ack_reset request_second unoccupied_label union_min_load grid_read_error
 .PHONY: mutant-proof
 mutant-proof:
 	@rm -rf $(MUTANT_PROOF_DIR)/read_ack_reset* $(MUTANT_PROOF_DIR)/request_second* $(MUTANT_PROOF_DIR)/unoccupied_label* \
 	  $(MUTANT_PROOF_DIR)/union_min_load* $(MUTANT_PROOF_DIR)/grid_read_error*
 	@mkdir -p $(MUTANT_PROOF_DIR)
-	@sby -f -d $(MUTANT_PROOF_DIR)/read_ack_reset tests/proofs/read_ack_reset.sby > $(MUTANT_PROOF_DIR)/read_ack_reset.log 2>&1 || true; \
+	@for proof in $(MUTANT_PROOFS); do \
+	  sed 's#^rtl/#$(MUTANT_PROOF_RTL)/#' tests/proofs/$$proof.sby > $(MUTANT_PROOF_DIR)/$$proof.sby || exit 1; \
+	done
+	@sby -f -d $(MUTANT_PROOF_DIR)/read_ack_reset $(MUTANT_PROOF_DIR)/read_ack_reset.sby > $(MUTANT_PROOF_DIR)/read_ack_reset.log 2>&1 || true; \
 	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/read_ack_reset.log; then \
 	  echo "MUTANT PROOF PASS: u_ahb.u_read_ack_sync.q never reset differs only before the bus side's first edge"; \
 	else tail -5 $(MUTANT_PROOF_DIR)/read_ack_reset.log; echo "MUTANT PROOF FAIL: see $(MUTANT_PROOF_DIR)/read_ack_reset.log"; exit 1; fi
 	@for task in ncand4 ncand3; do \
-	  sby -f -d $(MUTANT_PROOF_DIR)/request_second_$$task tests/proofs/request_second.sby $$task \
+	  sby -f -d $(MUTANT_PROOF_DIR)/request_second_$$task $(MUTANT_PROOF_DIR)/request_second.sby $$task \
 	    > $(MUTANT_PROOF_DIR)/request_second_$$task.log 2>&1 || true; \
 	done; \
 	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/request_second_ncand4.log && \
@@ -217,7 +224,7 @@ mutant-proof:
 	  echo "MUTANT PROOF PASS: u_frontend.request_second inverted is unseen at N_CAND 4 and seen at N_CAND 3"; \
 	else tail -3 $(MUTANT_PROOF_DIR)/request_second_*.log; echo "MUTANT PROOF FAIL: see $(MUTANT_PROOF_DIR)/request_second_*.log"; exit 1; fi
 	@for task in contract free reach; do \
-	  sby -f -d $(MUTANT_PROOF_DIR)/unoccupied_label_$$task tests/proofs/unoccupied_label.sby $$task \
+	  sby -f -d $(MUTANT_PROOF_DIR)/unoccupied_label_$$task $(MUTANT_PROOF_DIR)/unoccupied_label.sby $$task \
 	    > $(MUTANT_PROOF_DIR)/unoccupied_label_$$task.log 2>&1 || true; \
 	done; \
 	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/unoccupied_label_contract.log && \
@@ -226,7 +233,7 @@ mutant-proof:
 	  echo "MUTANT PROOF PASS: u_gridwriter.gw_occ stuck at 1 in cell_label is unseen under the element-stream contract and seen without it"; \
 	else tail -3 $(MUTANT_PROOF_DIR)/unoccupied_label_*.log; echo "MUTANT PROOF FAIL: see $(MUTANT_PROOF_DIR)/unoccupied_label_*.log"; exit 1; fi
 	@for task in stream unloaded; do \
-	  sby -f -d $(MUTANT_PROOF_DIR)/union_min_load_$$task tests/proofs/union_min_load.sby $$task \
+	  sby -f -d $(MUTANT_PROOF_DIR)/union_min_load_$$task $(MUTANT_PROOF_DIR)/union_min_load.sby $$task \
 	    > $(MUTANT_PROOF_DIR)/union_min_load_$$task.log 2>&1 || true; \
 	done; \
 	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/union_min_load_stream.log && \
@@ -234,7 +241,7 @@ mutant-proof:
 	  echo "MUTANT PROOF PASS: u_labeler.decide inverted as write_union_min's load is unseen at every union write"; \
 	else tail -3 $(MUTANT_PROOF_DIR)/union_min_load_*.log; echo "MUTANT PROOF FAIL: see $(MUTANT_PROOF_DIR)/union_min_load_*.log"; exit 1; fi
 	@for task in clocks free_clocks reach; do \
-	  sby -f -d $(MUTANT_PROOF_DIR)/grid_read_error_$$task tests/proofs/grid_read_error.sby $$task \
+	  sby -f -d $(MUTANT_PROOF_DIR)/grid_read_error_$$task $(MUTANT_PROOF_DIR)/grid_read_error.sby $$task \
 	    > $(MUTANT_PROOF_DIR)/grid_read_error_$$task.log 2>&1 || true; \
 	done; \
 	if grep -q 'DONE (PASS, rc=0)' $(MUTANT_PROOF_DIR)/grid_read_error_clocks.log && \
