@@ -146,6 +146,7 @@ bench-ncand:
 include flow/backend.mk
 include signoff/checks.mk
 include handoff/handoff.mk
+include eco/sources.mk
 include eco/eco.mk
 # LANDING CHECK
 # the model, the bench with coverage and mutants, the placed design, the early sign-off and equivalence
