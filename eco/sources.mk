@@ -61,15 +61,18 @@ eco-synth: $(ECO_SYNTH_DIR)/holyoke_rgm.v
 
 # BENCH, COVERAGE AND MUTANTS
 # The patched bench on the patched RTL through the sign-off tool, in a folder of its own. The tool empties that
-# folder at each run, so the stamp stands beside the patched sources.
+# folder at each run, so the stamps stand beside the patched sources, and its report is no target of make's,
+# which would delete it when the run fails.
 $(ECO_DIR)/function.sha256: $(ECO_VECTOR_DIR)/done $(ECO_SYNTH_DIR)/holyoke_rgm.v FORCE
 	$(call hash_of,$@,$(ECO_VECTOR_DIR)/inputs.sha256 $(ECO_SYNTH_DIR)/holyoke_rgm.v eco/design.json $(ECO_SIGNOFF_CONFIG) signoff/holyoke_rgm.limits.toml signoff/pending,$(SIGNOFF))
 
-$(ECO_FUNCTION_OUT)/report.json: $(ECO_DIR)/function.sha256
+$(ECO_DIR)/function.done: $(ECO_DIR)/function.sha256
 	@test -f $(ECO_SIGNOFF_CONFIG) || { echo "no sign-off configuration $(ECO_SIGNOFF_CONFIG)"; exit 1; }
+	rm -f $@
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(ECO_FUNCTION_OUT)
+	touch $@
 
-eco-function: $(ECO_FUNCTION_OUT)/report.json
+eco-function: $(ECO_DIR)/function.done
 
 # EXISTING RUNS ON RELEASE 2.1
 # every bench run of design.json, the early slot marker and record window cases, the power-up assertions and the
@@ -113,6 +116,7 @@ ref-valid: $(ECO_SRC)/files.f
 # builds it apart from the runs of rtl/. This target fails, since 2.0 has none of the change, and is not part of
 # either sign-off.
 RELEASE_20_DIR = build/release-2.0
+RELEASE_20_MODEL = model
 RELEASE_20_BENCH = -f $(RELEASE_20_DIR)/files.f -b $(RELEASE_20_DIR)/tb/holyoke_rgm_tb.sv -v $(ECO_VECTOR_DIR)
 
 $(RELEASE_20_DIR)/files.f $(RELEASE_20_DIR)/tb/holyoke_rgm_tb.sv &: rtl/files.f tb/holyoke_rgm_tb.sv
@@ -126,7 +130,7 @@ ref-valid-2.0: $(ECO_SRC)/files.f $(RELEASE_20_DIR)/files.f
 	python3 $(REF_VALID_CASE) $(ECO_SRC)/model $(ECO_VECTOR_DIR) $(REF_VALID_RUNS) > $(REF_VALID_LOGS)/vectors-2.1.log \
 	  || { tail -5 $(REF_VALID_LOGS)/vectors-2.1.log; echo "ref-valid-2.0: no vectors from release 2.1's model"; exit 2; }
 	status=0; \
-	python3 $(REF_VALID_CASE) model $(RELEASE_20_DIR)/vectors $(REF_VALID_RUNS) | tee $(REF_VALID_LOGS)/model-2.0.log \
+	python3 $(REF_VALID_CASE) $(RELEASE_20_MODEL) $(RELEASE_20_DIR)/vectors $(REF_VALID_RUNS) | tee $(REF_VALID_LOGS)/model-2.0.log \
 	  || status=1; \
 	tools/run_bench.sh $(RELEASE_20_BENCH) $(REF_VALID_RUNS) | tee $(REF_VALID_LOGS)/bench-2.0.log || status=1; \
 	exit $$status
@@ -136,9 +140,9 @@ ref-valid-both:
 	$(MAKE) --no-print-directory ref-valid
 	$(MAKE) --no-print-directory ref-valid-2.0 || true
 	@misses=0; for run in $(REF_VALID_RUNS); do \
-	  model21=$$(grep -c "^ref_valid: $$run model PASS$$" $(REF_VALID_LOGS)/model-2.1.log); \
+	  model21=$$(grep -c "^ref_valid: $$run model PASS$$" $(REF_VALID_LOGS)/model-2.1.log || true); \
 	  bench21=$$(awk -v run="test=$$run" '$$1 == run { print $$2 }' $(REF_VALID_LOGS)/bench-2.1.log); \
-	  model20=$$(grep -c "^ref_valid: $$run FAIL" $(REF_VALID_LOGS)/model-2.0.log); \
+	  model20=$$(grep -c "^ref_valid: $$run FAIL" $(REF_VALID_LOGS)/model-2.0.log || true); \
 	  bench20=$$(awk -v run="test=$$run" '$$1 == run { print $$2 }' $(REF_VALID_LOGS)/bench-2.0.log); \
 	  if [ "$$model21" = 1 ] && [ "$$bench21" = PASS ] && [ "$$model20" = 1 ] && [ "$$bench20" = FAIL ]; then \
 	    echo "$$run: passes on 2.1, fails on 2.0"; \
