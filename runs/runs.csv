@@ -45,3 +45,6 @@ release-2.0,f5f5c29,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0
 release-2.0-open,f5f5c29,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff without flags from a fresh clone of the release commit: SIGNOFF OPEN on the mutant row alone (31 checks pass); final DEF 7efec2ade618; every own check passes; 3563 s
 extra-drc-2.0b,0e12786,4,routed,40563,2803.20 x 1871.10,53.00,,,,,0,895699,make extra-drc on 2.0's layout again from the start of a session: five of six parts 0 markers in 290 rules (extra0 8318 s); the latch-up part LU.c and LU.c1 no verdict after 17500 s at the landing
 eco-ref-valid,6cdca0d,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make eco-layout on release 2.0's routed database (release 2.1 reference valid ECO): spare group 8 nor2 and2 mux2 a21oi and inv reconnected; 0 cells added removed resized or moved; 18 nets rerouted (17 with changed pins and net14040) with every other net held; Metal1 Via1 Metal2 Via2 Metal3 change; frozen 15 of 15 and layout (eco-frozen); slack and electrical (eco-timing); drc and lvs (eco-decks); worst through the spares +3.655 ns setup at slow and +0.327 ns hold at fast; DEF 70421a899d8e
+ref-valid-2.1,1c7047b,4,rtl,,,,,,,,,,make ref-valid-both: the eleven runs of tests/cases/ref_valid.py pass on release 2.1's patched model RTL and bench (38.9 s of simulation) and each fails on release 2.0's model (first E slot) and on 2.0's RTL with 2.1's vectors (first passing DMRS PRB of E; SLOT for the short slot); make ref-valid-model-fault stops the case file on two broken model copies
+existing-2.1,1c7047b,4,rtl,,,,,,,,,,release 2.1's patched sources: eco-model-test 120 pass; eco-bench 12 of 12; eco-early-slot-marker 12 of 12; eco-record-window pass; eco-power-up-assertions 24 of 24; eco-mutant-proof five PASS in 215 s; 2.0's RTL on 2.1's vectors fails ahb resets bus_release and markers
+function-2.1,1c7047b,4,rtl,,,,,,,,,,sign-off's lock design bench coverage and mutants on release 2.1's patched RTL with an uncommitted configuration (eco/design.json): bench and coverage pass; mutants 25 of 30 (bar 26) with survivors 5 9 11 18 24 as in 2.0; control draw 19 of 20 (survivor 110); SIGNOFF FAIL on the draw; 512 s of mutants

@@ -114,6 +114,14 @@ and `signoff-2.0c` on the frozen RTL. Release 1.2's figures are in
   that slot's candidates and keeps NUM_K at 2 or more (integration notes,
   section Open items). Clearing the flag is planned as a metal-only ECO with
   the spare cells in a later release.
+- Release 2.1's RTL, model and bench, which clear that flag, are a patch of
+  release 2.0's sources (`eco/ref_valid.patch`, built by `eco/sources.mk`
+  into `build/eco/src`). `make ref-valid` passes on them and each of its
+  eleven runs fails on release 2.0's model and RTL (run `ref-valid-2.1`,
+  `runs/ref_valid.rst`). The existing runs and mutant proofs pass on the
+  patched sources. The function group on the patched RTL gives release
+  2.0's draw, 25 of 30 with the same five survivors (run `function-2.1`).
+  The layout ECO and the sign-off of release 2.1 have not run.
 - The kit's extra DRC rules on release 2.0's layout have no verdict
   (`runs/extra_drc.rst`). In a second run five of six parts ended with no
   marker in 290 rules; the latch-up part (LU.c, LU.c1) had no verdict after
