@@ -103,7 +103,7 @@ eco-mutant-proof: $(ECO_SRC)/files.f
 REF_VALID_CASE = tests/cases/ref_valid.py
 REF_VALID_EVENT_RUNS = ref_valid_load ref_valid_load_early ref_valid_missed ref_valid_missed_early ref_valid_ids \
   ref_valid_ids_early ref_valid_dmrs ref_valid_dmrs_early
-REF_VALID_RUNS = $(REF_VALID_EVENT_RUNS) ref_valid_reset_missed ref_valid_reset_commit ref_valid_short_slot
+REF_VALID_RUNS = $(REF_VALID_EVENT_RUNS) ref_valid_reset_missed ref_valid_reset_commit ref_valid_short_slot ref_valid_meet
 REF_VALID_LOGS = $(ECO_DIR)/ref_valid
 
 ref-valid: $(ECO_SRC)/files.f

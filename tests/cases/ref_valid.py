@@ -154,6 +154,18 @@ def expect_valid(slots, seq, first_tag):
                   "both users found: candidates %s, found %s" % (sorted(wanted), sorted(found - {rm.CAND_NONE})))
 
 
+# commit of the given registers at symbol 4's marker, each read back
+def commit_values(run, values):
+    def host(sym):
+        if sym == 4 and values:
+            for addr, value in values.items():
+                run.ahb.write(addr, value)
+            run.ahb.commit()
+            for addr in values:
+                run.ahb.read(addr, 0x3F if addr == rm.REG_SLOT_SET else 0xFFFFFFFF)
+    return host
+
+
 # EVENTS
 # Each round has four slots: P1 (CTRL.override set, which returns the tracker to UNARMED), P2 (counted), E (the
 # event applies at its marker) and V. P2 commits the event, so that it applies at E's marker; V commits the
@@ -174,14 +186,7 @@ def event_run(event, gaps):
         dmrs = (2, 11)
 
         def commit(values):
-            def host(sym):
-                if sym == 4 and values:
-                    for addr, value in values.items():
-                        run.ahb.write(addr, value)
-                    run.ahb.commit()
-                    for addr in values:
-                        run.ahb.read(addr, 0x3F if addr == rm.REG_SLOT_SET else 0xFFFFFFFF)
-            return host
+            return commit_values(run, values)
 
         first = True
         for index, gap in enumerate(gaps):
@@ -326,6 +331,53 @@ def run_short_slot(run):
     run.end()
 
 
+# EVENTS THAT MEET
+# A SLOT_SET load and an ID change at one marker, a DMRS change at the next one, then a missed marker counted in
+# a slot whose successor's marker also applies a load, that marker with no idle cycle. Each of the three slots
+# with events is the only one not valid for them, and the slot after the last of each group is valid again.
+def run_meet(run):
+    carrier = sc.Carrier(ns=0)
+    block = run.block
+    sc.start(run, sc.regs(nprb30=NPRB, num_m=2, slot_set=0, slot_len=SLOT_LEN))
+    slots = Slots(run, carrier)
+    slots.emit()
+    nids = list(sc.NIDS[1:] + sc.NIDS[:1])
+    values = {rm.REG_SLOT_SET: 0x100 | 9}
+    values.update({rm.REG_NID0 + 4 * c: nids[c] for c in range(rm.N_CAND)})
+    slots.emit(host=commit_values(run, values))
+    carrier.ns = 9
+    seq, first_tag, tracker = slots.emit(full=True, host=commit_values(run, {rm.REG_DMRS: 3 | (12 << 8)}))
+    slots.require(block.slot_meta[seq]["ns"] == 9 and list(block.slot.cfg.nids) == nids, seq,
+                  "load and ID change at one marker")
+    expect_not_valid(slots, seq, first_tag, tracker)
+    carrier.dmrs = (3, 12)
+    seq, first_tag, tracker = slots.emit(full=True)
+    expect_not_valid(slots, seq, first_tag, tracker)
+    seq, first_tag, _ = slots.emit(full=True, host=commit_values(run, {rm.REG_SLOT_LEN: MISSED_SLOT_LEN}))
+    expect_valid(slots, seq, first_tag)
+    load = commit_values(run, {rm.REG_SLOT_SET: 0x100 | 2, rm.REG_SLOT_LEN: SLOT_LEN})
+    counted = {}
+
+    # the timer's count comes 15,000 cycles into the slot, between the markers of symbols 11 and 12
+    def load_after_count(sym):
+        load(sym)
+        if sym == 12:
+            counted["ns"] = block.ns
+            sc.read_status(run, "SLOT")
+
+    before, _, _ = slots.emit(gap=0, host=load_after_count)
+    carrier.ns = 2
+    seq, first_tag, tracker = slots.emit(full=True)
+    slots.require(counted["ns"] == (block.slot_meta[before]["ns"] + 1) % 20 and block.slot_meta[seq]["ns"] == 2,
+                  seq, "a missed marker counted in the slot before and a load at this marker")
+    expect_not_valid(slots, seq, first_tag, tracker)
+    seq, first_tag, _ = slots.emit(full=True)
+    expect_valid(slots, seq, first_tag)
+    slots.emit()
+    slots.finish()
+    run.end()
+
+
 # VECTORS
 REGULAR = (None, None)
 RUNS = {
@@ -340,6 +392,7 @@ RUNS = {
     NAME + "_reset_missed": (reset_run("missed"), 109),
     NAME + "_reset_commit": (reset_run("commit"), 110),
     NAME + "_short_slot": (run_short_slot, 111),
+    NAME + "_meet": (run_meet, 112),
 }
 for name, (scenario, seed) in RUNS.items():
     sc.RUNS[name] = scenario
