@@ -50,7 +50,7 @@ changes only in the folder that it reads its vectors from,
 Runs
 ----
 
-``tests/cases/ref_valid.py`` holds eleven runs of 16 PRBs at 30 kHz with two
+``tests/cases/ref_valid.py`` holds twelve runs of 16 PRBs at 30 kHz with two
 users, on NIDS[0] and NIDS[1], both on every DMRS symbol. The second holds
 symbol 13's last PRB. The bank and record window of the slot with references
 not valid (E) and of the slot after it (V) are read in the next slot:
@@ -87,6 +87,9 @@ ref_valid_reset_commit a commit written in the first slot and applied at the sec
 ref_valid_short_slot   NUM_M 4: two matched slots, a slot of three symbols (876 cycles,
                        ended by a marker error), the slot after it and two matched slots,
                        which arm the tracker (DR-53)
+ref_valid_meet         a SLOT_SET load and an ID change at one marker and a DMRS change at
+                       the next; then a missed marker counted in a slot whose successor's
+                       marker, with no idle cycle, applies a load
 ====================== =====================================================================
 
 The case file stops a run unless the model gives the specification's
@@ -110,22 +113,25 @@ runs both and prints the outcome of each run.
 Results
 -------
 
-Run ``ref-valid-2.1`` (``make ref-valid-both`` at commit 1c7047b): every run
-passes on 2.1's sources and fails on 2.0's, in both halves.
+Run ``ref-valid-2.1`` (``make ref-valid-both`` at commit 1c7047b) had the
+first eleven runs, and run ``ref-valid-2.1b`` (the same at commit f3c7325)
+all twelve. In both every run passes on 2.1's sources and fails on 2.0's, in
+both halves. The lines of ``ref-valid-2.1b``:
 
 .. code-block:: text
 
    test=ref_valid_load              PASS        1.8
-   test=ref_valid_load_early        PASS        8.9
-   test=ref_valid_missed            PASS        1.5
-   test=ref_valid_missed_early      PASS        8.5
-   test=ref_valid_ids               PASS        1.5
-   test=ref_valid_ids_early         PASS        6.1
+   test=ref_valid_load_early        PASS        7.8
+   test=ref_valid_missed            PASS        1.1
+   test=ref_valid_missed_early      PASS        6.3
+   test=ref_valid_ids               PASS        1.0
+   test=ref_valid_ids_early         PASS        5.5
    test=ref_valid_dmrs              PASS        1.1
-   test=ref_valid_dmrs_early        PASS        5.9
-   test=ref_valid_reset_missed      PASS        1.3
-   test=ref_valid_reset_commit      PASS        1.2
-   test=ref_valid_short_slot        PASS        0.9
+   test=ref_valid_dmrs_early        PASS        6.8
+   test=ref_valid_reset_missed      PASS        1.2
+   test=ref_valid_reset_commit      PASS        1.6
+   test=ref_valid_short_slot        PASS        1.5
+   test=ref_valid_meet              PASS        1.8
    RUN ref_valid_load_early: 12768 tags, 228 record beats, 0 nsb pulses, 6818 AHB transfers (0 cut by hresetn), 1 rst_n and 1 hresetn resets, 0 tags and 0 records dropped at resets, 998910 clk_smp cycles
 
 On 2.0's model the case file stops at the first E of each run:
@@ -160,6 +166,7 @@ ref_valid_dmrs_early   slot 3, gap 13: bit 1 set                    tag 499, can
 ref_valid_reset_missed slot 2: bit 1 set                            tag 260, cand 1                  pass
 ref_valid_reset_commit slot 2: bit 1 set                            tag 258, cand 0                  pass
 ref_valid_short_slot   slot 5 counted: matched run 2 to 0           SLOT 0x07 for 0x87               pass
+ref_valid_meet         slot 3: bit 1 set                            tag 482, cand 1                  pass
 ====================== ============================================ ================================ =========
 
 Both halves stop at their first miss, so on 2.0 only the first round of an
@@ -207,7 +214,7 @@ In a one-off run (``tools/run_bench.sh`` with the file list and bench copy
 of ``make ref-valid-2.0``), release 2.0's RTL and bench on 2.1's vectors of
 the twelve sign-off runs fail four of them, ``ahb``, ``resets``, ``bus_release`` and ``markers``, each
 at a tag with a candidate where 2.1 gives 7, so the sign-off's own bench
-sees the change too. The eleven runs above stay outside it, since its
+sees the change too. The twelve runs above stay outside it, since its
 twelve runs are the most the sign-off takes.
 
 Function group on 2.1
@@ -252,9 +259,11 @@ and the group ends SIGNOFF FAIL, not OPEN.
 Not checked
 -----------
 
-* An event together with a numerology switch (slots p and p+1), with the
-  host override applied at the same marker, or in consecutive slots.
-  Events that meet at one marker are in the model tests only.
+* An event together with a numerology switch (slots p and p+1) or with the
+  host override applied at the same marker. Events that meet are in
+  ``ref_valid_meet`` and the model tests for three pairs only (a load with
+  an ID change, a missed marker with a load, a missed marker with a load
+  and an ID change in the model tests).
 * 60 kHz, other candidate counts, and an MBIST run during traffic.
 * A reset of one domain alone in the slot, and the bus reset at the edge
   that design review DR-54 names: no run holds a commit across ``hresetn``.

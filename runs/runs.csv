@@ -48,3 +48,4 @@ eco-ref-valid,6cdca0d,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0
 ref-valid-2.1,1c7047b,4,rtl,,,,,,,,,,make ref-valid-both: the eleven runs of tests/cases/ref_valid.py pass on release 2.1's patched model RTL and bench (38.9 s of simulation) and each fails on release 2.0's model (first E slot) and on 2.0's RTL with 2.1's vectors (first passing DMRS PRB of E; SLOT for the short slot); make ref-valid-model-fault stops the case file on two broken model copies
 existing-2.1,1c7047b,4,rtl,,,,,,,,,,release 2.1's patched sources: eco-model-test 120 pass; eco-bench 12 of 12; eco-early-slot-marker 12 of 12; eco-record-window pass; eco-power-up-assertions 24 of 24; eco-mutant-proof five PASS in 215 s; 2.0's RTL on 2.1's vectors fails ahb resets bus_release and markers
 function-2.1,1c7047b,4,rtl,,,,,,,,,,sign-off's lock design bench coverage and mutants on release 2.1's patched RTL with an uncommitted configuration (eco/design.json): bench and coverage pass; mutants 25 of 30 (bar 26) with survivors 5 9 11 18 24 as in 2.0; control draw 19 of 20 (survivor 110); SIGNOFF FAIL on the draw; 512 s of mutants
+ref-valid-2.1b,f3c7325,4,rtl,,,,,,,,,,make ref-valid-both with ref_valid_meet added: twelve runs pass on release 2.1's patched sources (37.5 s of simulation) and each fails on release 2.0's model and on 2.0's RTL with 2.1's vectors

@@ -117,7 +117,7 @@ and `signoff-2.0c` on the frozen RTL. Release 1.2's figures are in
 - Release 2.1's RTL, model and bench, which clear that flag, are a patch of
   release 2.0's sources (`eco/ref_valid.patch`, built by `eco/sources.mk`
   into `build/eco/src`). `make ref-valid` passes on them and each of its
-  eleven runs fails on release 2.0's model and RTL (run `ref-valid-2.1`,
+  twelve runs fails on release 2.0's model and RTL (run `ref-valid-2.1b`,
   `runs/ref_valid.rst`). The existing runs and mutant proofs pass on the
   patched sources. The function group on the patched RTL gives release
   2.0's draw, 25 of 30 with the same five survivors (run `function-2.1`).
