@@ -260,10 +260,21 @@ Not checked
 -----------
 
 * An event together with a numerology switch (slots p and p+1) or with the
-  host override applied at the same marker. Events that meet are in
-  ``ref_valid_meet`` and the model tests for three pairs only (a load with
-  an ID change, a missed marker with a load, a missed marker with a load
-  and an ID change in the model tests).
+  host override applied at the same marker. Of the events that meet,
+  ``ref_valid_meet`` holds a load with an ID change and a missed marker with
+  a load; a missed marker with a load and an ID change is in the model
+  tests only.
+* FLOOR is not read. The status reads wait behind the grid reads, so a read
+  of it spans several symbol updates and the case file refuses it for
+  having more than one answer; F shows only through the occupancy of every
+  tag.
+* The synthesized netlist of the patch was run on the twelve runs in a
+  one-off probe (``tools/run_bench.sh -n build/eco/synth/holyoke_rgm.v -r
+  1``). Every run stopped at clk_smp edge 50 on the bench's record idle
+  check (``rec_data a49a30d20250450c``, expected 0). Release 2.0's
+  synthesized netlist stops there too (``votes`` and ``markers``), so the
+  stop belongs to that way of running a netlist from a random start and
+  not to the patch. We did not trace it.
 * 60 kHz, other candidate counts, and an MBIST run during traffic.
 * A reset of one domain alone in the slot, and the bus reset at the edge
   that design review DR-54 names: no run holds a commit across ``hresetn``.
