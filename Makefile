@@ -148,6 +148,7 @@ include signoff/checks.mk
 include handoff/handoff.mk
 include eco/sources.mk
 include eco/eco.mk
+include eco/release.mk
 # LANDING CHECK
 # the model, the bench with coverage and mutants, the placed design, the early sign-off and equivalence
 ci: model-test function mutant-proof check-floorplan early equivalence
@@ -158,10 +159,16 @@ ci: model-test function mutant-proof check-floorplan early equivalence
 # timing-model check, the early slot marker and record window cases, the power-up assertions and the mutant proofs. The
 # checks run whatever the
 # verdict; the target fails if any part fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-.PHONY: signoff
-signoff: vectors final paths handoff
+.PHONY: signoff signoff-2.0
+signoff-2.0: vectors final paths handoff
 	verdict=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || verdict=$$?; \
 	$(MAKE) --no-print-directory -k checks check-timing-model early-slot-marker record-window power-up-assertions mutant-proof && exit $$verdict
+
+# Release 2.0 as above, then release 2.1, the ECO on 2.0's routed database, with its own configuration and checks
+# (eco/release.mk). Both run whatever the other's verdict. ECO_SIGNOFF_FLAGS=--release puts 2.1 to the release bars.
+signoff:
+	verdict=0; $(MAKE) --no-print-directory signoff-2.0 || verdict=1; \
+	$(MAKE) --no-print-directory eco-signoff || verdict=1; exit $$verdict
 
 # EARLY SLOT MARKER
 # Slot markers 13 down to 0 idle cycles after symbol 13 (interface specification, section Statistics and

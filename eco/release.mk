@@ -12,7 +12,7 @@ ECO_HO = $(ECO_DIR)/handoff
 ECO_HANDOFF_VARIABLES = HO=$(ECO_HO) HO_DEF=$(ECO_RESULTS)/6_final.def HO_GDS=$(ECO_RESULTS)/6_final.gds \
   HO_BENCH=$(ECO_SRC)/tb/holyoke_rgm_tb.sv HO_VECTOR_DIR=$(ECO_VECTOR_DIR) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
   HO_BUILD_TARGET=eco-handoff HO_SOURCES="rtl constraints flow tools/synth.tcl tools/tools.mk design.json \
-  eco/ref_valid.patch eco/ref_valid.tcl eco/design.json eco/eco.mk eco/sources.mk" \
+  eco/ref_valid.patch eco/ref_valid.tcl eco/route_held.tcl tools/eco_route.tcl eco/design.json eco/eco.mk eco/sources.mk" \
   HO_MANIFEST_PREVIOUS="--previous 2.0 $(HO)/manifest.tsv"
 
 eco-handoff: $(ECO_VECTOR_DIR)/done $(ECO_RESULTS)/6_final.gds handoff

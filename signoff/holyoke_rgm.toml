@@ -113,35 +113,8 @@ what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot", "hmastlock"]
 reason = "AHB-Lite inputs that a slave of word transfers does not need: the byte address bits, SEQ against NONSEQ, burst, protection and lock"
 
-# COMMITTED VIEWS
-# the small hand-off views in views/, as make views copies them from build/handoff
-[[rebuilt]]
-committed = "views/lef/holyoke_rgm.lef"
-built = "build/handoff/lef/holyoke_rgm.lef"
-
-[[rebuilt]]
-committed = "views/lib/*.lib"
-built = "build/handoff/lib/*.lib"
-
-[[rebuilt]]
-committed = "views/lib/min/*.lib"
-built = "build/handoff/lib/min/*.lib"
-
-[[rebuilt]]
-committed = "views/sdc/*.sdc"
-built = "build/handoff/sdc/*.sdc"
-
-[[rebuilt]]
-committed = "views/ir/ir_summary.tsv"
-built = "build/handoff/ir/ir_summary.tsv"
-
-[[rebuilt]]
-committed = "views/ir/*.png"
-built = "build/handoff/ir/*.png"
-
-[[rebuilt]]
-committed = "views/manifest.tsv"
-built = "build/handoff/manifest.tsv"
+# The committed views in views/ are release 2.1's, held equal in its configuration (signoff/holyoke_rgm_eco.toml);
+# release 2.0's views are built into build/handoff and checked there by the timing-model check.
 
 # FAULTS OF THE OWN CHECKS
 # each damages built files of the copy; the check prints the name of the figure that it misses. Built files over

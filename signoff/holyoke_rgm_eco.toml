@@ -1,15 +1,11 @@
 include = "signoff/holyoke_rgm.limits.toml"
-design = "$design"
+design = "eco/design.json"
 patience = 3
 
-# the patched RTL's design file and synthesis; until they exist, a run can name release 2.0's with
-# -D design=design.json -D synth=build/synth/holyoke_rgm.v
-[vars]
-design = "eco/design.json"
-synth = "build/eco/synth/holyoke_rgm.v"
-
+# the patched RTL's synthesis is the reference for equivalence; the ECO's netlist is release 2.0's with the spares'
+# new connections
 [files]
-synth = "$synth"
+synth = "build/eco/synth/holyoke_rgm.v"
 def = "build/flow/results/ihp-sg13g2/holyoke_rgm/eco/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/holyoke_rgm/eco/6_final.gds"
 
@@ -141,3 +137,44 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 18
+
+
+# HAND-OFF VIEWS OF RELEASE 2.1
+# each committed view equals the one that make eco-handoff built from the ECO's layout
+[[rebuilt]]
+committed = "views/lef/holyoke_rgm.lef"
+built = "build/eco/handoff/lef/holyoke_rgm.lef"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built = "build/eco/handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "views/lib/min/*.lib"
+built = "build/eco/handoff/lib/min/*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/eco/handoff/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "views/ir/ir_summary.tsv"
+built = "build/eco/handoff/ir/ir_summary.tsv"
+
+[[rebuilt]]
+committed = "views/ir/*.png"
+built = "build/eco/handoff/ir/*.png"
+
+[[rebuilt]]
+committed = "views/manifest.tsv"
+built = "build/eco/handoff/manifest.tsv"
+
+# FAULTS OF RELEASE 2.1'S OWN CHECKS
+# The own checks of the layout are release 2.0's scripts, whose faults run in its configuration. Here: the
+# references-valid runs on a patched model whose SLOT_SET load keeps the references valid
+[[fault]]
+name = "ref_valid_load_kept_valid"
+build = "sed -i 's/ and not loaded and not changed)/ and not changed)/' build/eco/src/model/rgm_model.py"
+command = "make ref-valid"
+says = "ref_valid: ref_valid_load FAIL"
+needs = ["build/eco/src/files.f", "build/eco/src/model/rgm_model.py"]
