@@ -150,8 +150,9 @@ include eco/sources.mk
 include eco/eco.mk
 include eco/release.mk
 # LANDING CHECK
-# the model, the bench with coverage and mutants, the placed design, the early sign-off and equivalence
-ci: model-test function mutant-proof check-floorplan early equivalence
+# the model, the bench with coverage and mutants, the placed design, the early sign-off and equivalence; then
+# release 2.1's patched model, function group, mutant proofs and references-valid runs
+ci: model-test function mutant-proof check-floorplan early equivalence eco-model-test eco-function eco-mutant-proof ref-valid
 
 # SIGN-OFF
 # Every result from an empty build folder: vectors, layout, the worst paths, the hand-off views (into build/ only),
