@@ -238,13 +238,11 @@ DR-43 At gap 0 symbol 0 of the next slot begins before      medium   specificati
       symbol 13's floor update; "F as when the symbol                earlier symbol's update, whatever the gap; the RTL   tag against the model; the gridwriter's
       began" then differs between gap 0 and gap 572                  has it 16 cycles after the last PRB                  assertion that no PRB is judged during
                                                                                                                           an update
-DR-44 References made for n_s + 1 with the slot before's    medium   specification states the outcome: such a slot        none                                       open
-      configuration are flagged valid in a slot after a              correlates against them, shows references valid
-      SLOT_SET load, a counted missed marker or an ID                and is counted by the tracker. Release 2.0 keeps
-      change; the tracker counts it as collapsed                     this, and the host discards the candidates of the
-                                                                     slot after such a change (integration notes,
-                                                                     section Open items). Clearing the flag is left to a
-                                                                     metal-only ECO with the spare cells
+DR-44 References made for n_s + 1 with the slot before's    medium   release 2.1: such a slot's references are not valid  make ref-valid (run ref-valid-2.1b): load, closed
+      configuration are flagged valid in a slot after a              (cand 7, bit 1 clear, no vote, not counted by the    missed marker, ID and DMRS change at the
+      SLOT_SET load, a counted missed marker or an ID                tracker), by a metal-only ECO with the spare cells   contract's gap and at gaps 13 to 0, each
+      change; the tracker counts it as collapsed                     (plan, section Release 2.1: reference-valid ECO);    passing on 2.1 and failing on 2.0's model
+                                                                     release 2.0 keeps the fault                          and RTL (make ref-valid-both)
 DR-45 re_sym_start after symbol 13 without a slot marker    medium   specification: an error after a slot's end sets the  +test=markers (lost slot marker), flags    closed
       sets "the slot's" error flag when the slot has                 flag of the slot that the next marker starts; a      in records and status against the model
       already ended and been counted                                 slot's flags, records and count are final at its end
@@ -294,23 +292,23 @@ register-by-register equivalence.
 ===== ===================================================== ======== ==================================================== ========================================== ========
 Id    Failing case                                          Severity Fix                                                  Test or run                                State
 ===== ===================================================== ======== ==================================================== ========================================== ========
-DR-52 "Any of them in the first slot after a reset leaves   medium   specification: events that make the same slot not    ``make ref-valid``, reset cases            open
-      exactly one slot not valid" is wrong: a missed                 valid add nothing; an event of the first slot
-      marker counted in the first slot, or a commit                  counts for the second one as usual, so both of the
-      written then, also makes the second slot not                   first two slots are not valid
-      valid, which the ECO gives
-DR-53 The tracker stops counting the first slot after a     low      plan and model: the tracker counts no slot whose     ``make ref-valid``, short-slot case        open
+DR-52 "Any of them in the first slot after a reset leaves   medium   specification: events that make the same slot not    make ref-valid, runs                       closed
+      exactly one slot not valid" is wrong: a missed marker          valid add nothing; an event of the first slot counts ref_valid_reset_missed,
+      counted in the first slot, or a commit written then,           for the second one as usual, so both of the first    ref_valid_reset_commit and ref_valid_meet
+      also makes the second slot not valid, which the ECO            two slots are not valid
+      gives
+DR-53 The tracker stops counting the first slot after a     low      plan and model: the tracker counts no slot whose     make ref-valid, run ref_valid_short_slot   closed
       reset and the slot after one shorter than 1,024                references are not valid, these two kinds included;
-      cycles, which 2.0 counted: with NUM_M 4, two                   the plan says what can be seen
-      matched slots, a short slot and a slot after it,
-      2.1 arms after two more matched slots and 2.0
-      does not; the model still counted them
-DR-54 The plan said a reset of the bus domain raises        low      plan: a commit that still applies at a marker after  reading of the text; no run at the edge    open
+      cycles, which 2.0 counted: with NUM_M 4, two matched           the plan says what can be seen
+      slots, a short slot and a slot after it, 2.1 arms
+      after two more matched slots and 2.0 does not; the
+      model still counted them
+DR-54 The plan said a reset of the bus domain raises        low      plan: a commit that still applies at a marker after  reading of the text; no run at the edge    closed
       neither pulse, but a held commit whose marker                  ``hresetn`` falls raises its pulses as usual
       comes by edge g+1 still applies and clears the
       flag
-DR-55 "Behaves as the first slot after a reset", "shows 7   low      specification: the three outcomes listed, the rest   ``make ref-valid``, every field read back  open
-      in USER" and "NUM_COUNTS shows its A" cannot be                of the slot as usual, vote_cand bits 17:15, A = 0
+DR-55 "Behaves as the first slot after a reset", "shows 7   low      specification: the three outcomes listed, the rest   make ref-valid: cells, tags, records,      closed
+      in USER" and "NUM_COUNTS shows its A" cannot be                of the slot as usual, vote_cand bits 17:15, A = 0    NUM_COUNTS and SLOT against the model
       verified as written (n_s and F are not reset)
 ===== ===================================================== ======== ==================================================== ========================================== ========
 
