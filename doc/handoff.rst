@@ -8,16 +8,15 @@ sign-off configuration holds each equal to the one built (``[[rebuilt]]``).
 The large views are rebuilt and named, with size and SHA-256, in the
 manifest.
 
-The committed views are release 2.0's, built from its final layout
-(``6_final.def`` with SHA-256 ``7efec2ade618...``, which every ``make``
-rebuilds byte for byte from the committed sources). The sign-off
-configuration's ``[[rebuilt]]`` entries hold each committed view equal to
-the one that ``make handoff`` builds into ``build/handoff/``. Run
-``signoff-2.0c`` (a ``make signoff`` at commit d85ffff, which built the same
-``6_final.def``) predates those entries, so its ``rebuilt`` group was not
-applicable. The group alone (``--only rebuilt``) on the build that the
-views were copied from passed 14 of 14 items, and so did the release run
-``release-2.0`` (``runs/release_2_0.rst``).
+The committed views are release 2.1's, built by ``make eco-handoff`` from
+the ECO's final layout (``6_final.def`` with SHA-256 ``70421a899d8e...``,
+which every ``make`` rebuilds byte for byte from the committed sources, by
+way of release 2.0's ``7efec2ade618...``) into ``build/eco/handoff/``. The
+generators are those of release 2.0, and ``make handoff`` still builds 2.0's
+views into ``build/handoff/``. Release 2.1's sign-off configuration
+(``signoff/holyoke_rgm_eco.toml``) holds each committed view equal to the
+one built; the release run ``release-2.1`` checked them
+(``runs/release_2_1.rst``).
 
 Release 1.2's views (``N_CAND`` 2, 13 macros) are no longer committed on
 this line. ``make releases-1x`` clones commit 961d552 into
@@ -28,16 +27,16 @@ commit.
 
 Figures in this note come from ``make handoff`` on release 2.0's layout
 (6_final.def 7efec2ade618), followed by ``make check-timing-model``, unless
-the sign-off run ``signoff-2.0c`` (a ``make signoff`` at commit d85ffff) is
-named. ``views/manifest.tsv`` names the layout (``6_final.def
-7efec2ade618``), the make target that built the views (``make handoff``),
-and the last commit that changed the layout's sources, 8f794e2: the sources
-are ``rtl/``, ``constraints/``, ``flow/``, the synthesis script and settings
-(``tools/synth.tcl``, ``tools/tools.mk``) and ``design.json``.
-
-The release run ``release-2.0`` (commit f5f5c29) rebuilt the same layout
-and printed the same sign-off IR and power figures and the same own-check
-lines, so every figure here is also the release's.
+the sign-off run ``signoff-2.0c`` (a ``make signoff`` at commit d85ffff) or
+release 2.1 is named. The ECO changes 18 nets and no cell, so 2.1's views
+give the same figures: its Liberty views differ from 2.0's in 167 to 324 of
+9,430 numbers at each corner, by at most 2.2 ps (slow), and its LEF abstract
+and SDC files are 2.0's byte for byte. ``views/manifest.tsv`` names the
+layout (``6_final.def 70421a899d8e``), the make target that built the views
+(``make eco-handoff``), the last commit that changed the layout's sources
+(``rtl/``, ``constraints/``, ``flow/``, the synthesis script and settings,
+``design.json`` and the ECO's files in ``eco/`` and ``tools/``), and, in its
+last column, whether each view equals release 2.0's.
 
 Views
 -----
@@ -181,9 +180,10 @@ propagated clocks.
   greatest insertion of the rising edge are ``clk_smp`` 1.732 ns and 2.073
   ns and ``hclk`` 0.625 ns and 0.646 ns at slow, and ``clk_smp`` 0.729 ns
   and 0.875 ns and ``hclk`` 0.285 ns and 0.296 ns at fast.
-* The cell's ``area`` (4,949,253 um2) is ``write_timing_model``'s own
-  figure and not the die's 5,717,190 um2. The chip takes the outline from
-  the LEF abstract.
+* The cell's ``area`` is the die's, 5,717,188.915 um2 (2,903.04 x 1,969.38
+  um), read from the routed DEF by ``handoff/timing_model.tcl`` in place of
+  ``write_timing_model``'s own figure (4,949,253 um2). The timing-model
+  check fails on a view with any other area.
 * In the func mode these ports have no arc: ``test_mode``, ``scan_en`` and
   ``mbist_en`` (held by case analysis), ``mbist_start``, ``mbist_done`` and
   ``mbist_fail`` (idle with ``mbist_en`` low), and the AHB-Lite inputs that
@@ -196,8 +196,8 @@ propagated clocks.
   netlist, each time at ``rst_n``. The chip bounds the path to these pins itself. Inside the block
   the fall from the pin reaches the other domain's synchroniser through the
   clear arcs of ``held`` and ``done`` in 4.583 ns (``rst_n``) and 3.962 ns
-  (``hresetn``) at slow, within the 8.0 ns bound (integration notes, section
-  Clocks and resets, which says how these were timed).
+  (``hresetn``) at slow, within the 8.0 ns bound, as ``make
+  check-reset-fall`` times it on each release's routed database.
 
 Abstract
 --------

@@ -369,10 +369,13 @@ Cells and wiring:
   regions (2, 1) and (3, 1), about 280 um west and 190 um east; the sources
   ``cfg_slot_load`` and ``timer_due`` stand near the western group. The
   script picks, by query, the group with the least summed distance for each
-  register, so that no new net is longer than about 650 um.
+  register, so that no new net is longer than about 650 um. It took the
+  western group, region (2, 1)'s ``spare_g8``, for all three (run record
+  of ``eco-ref-valid``), with the longest new net 603 um.
 * Nets: the three D nets are split at the new gates, the spares' used inputs
-  leave their tie nets, and the sources gain one load each, about 16 nets in
-  all. Every other net keeps its wiring.
+  leave their tie nets, and the sources gain one load each, 17 nets in all,
+  and one neighbour whose wire lay over a spare output is routed with them.
+  Every other net keeps its wiring.
 * Layers: the cells' pins are on Metal1, and the new nets need one layer in
   each direction, so Metal1 to Metal3 and the two via layers between them are
   expected to change; the base layers and Metal4 to TopMetal2 are not.

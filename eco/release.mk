@@ -46,4 +46,4 @@ eco-signoff: $(ECO_VECTOR_DIR)/done $(ECO_SYNTH_DIR)/holyoke_rgm.v $(ECO_RESULTS
 eco-routed-image: $(ECO_RESULTS)/6_final.gds flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_PNG=$(ECO_DIR)/routed.png \
 	  $(OPENROAD) -no_init -exit flow/layout_image.tcl
-	convert $(ECO_DIR)/routed.png -resize 720x -colors 256 doc/images/routed.png
+	convert $(ECO_DIR)/routed.png -resize 720x -colors 256 doc/images/routed_2.1.png

@@ -50,3 +50,20 @@ holyoke_rgm-eco2,synth_cells,33401
 holyoke_rgm-eco2,tag_latency_spread_cycles,0
 holyoke_rgm-eco2,timed_endpoints,47485
 holyoke_rgm-eco2,wire_length_um,2.84767e+06
+holyoke_rgm_eco,bench_missed_prbs,0
+holyoke_rgm_eco,bench_record_latency_cycles,3031
+holyoke_rgm_eco,bench_tag_latency_cycles,16
+holyoke_rgm_eco,cell_area_um2,895699
+holyoke_rgm_eco,core_area_um2,5.24507e+06
+holyoke_rgm_eco,die_area_um2,5.71719e+06
+holyoke_rgm_eco,excepted_endpoints,4626
+holyoke_rgm_eco,exceptions,39
+holyoke_rgm_eco,hold_slack_ns,0.066467
+holyoke_rgm_eco,max_delays_ns,8
+holyoke_rgm_eco,period_ns,8.138
+holyoke_rgm_eco,power_mw,40.1504
+holyoke_rgm_eco,setup_slack_ns,0.702444
+holyoke_rgm_eco,synth_cells,40504
+holyoke_rgm_eco,tag_latency_spread_cycles,0
+holyoke_rgm_eco,timed_endpoints,54180
+holyoke_rgm_eco,wire_length_um,3.32211e+06
