@@ -3,19 +3,21 @@ Holyoke-RGM integration notes
 
 ``holyoke_rgm`` is one flat IHP SG13G2 block that maps the resource grid of
 one NR carrier into tags and allocation records. These notes are for the chip
-team that places release 2.0 (``N_CAND`` 4, 14 macros). The ports, registers
-and formats are in the interface specification, the budgets and floorplan in
-the plan, and the views and their generators in the hand-off note. The
-committed views (``views/``) are release 2.0's.
+team that places release 2.1 (``N_CAND`` 4, 14 macros). Release 2.1 is
+release 2.0 with design review DR-44 fixed by a metal-only ECO: the slot
+after a SLOT_SET load, a counted missed marker or a change of candidate IDs
+or DMRS positions shows its references as not valid, and the tracker does
+not count it. The ports, registers and formats are in the interface
+specification, the budgets and floorplan in the plan, and the views and
+their generators in the hand-off note. The committed views (``views/``) are
+release 2.1's.
 
-Figures come from two runs on the same final layout: ``make handoff`` on
-release 2.0's layout (6_final.def 7efec2ade618), with ``make
-check-timing-model``, for the views, power and IR drop, and the sign-off run
-``signoff-2.0c`` (a ``make signoff`` at commit d85ffff) for the clock tree
-and the checks. Other sources are named where they are used.
-The release run ``release-2.0`` (commit f5f5c29) rebuilt the same layout
-and printed the same sign-off IR and power figures and the same own-check
-lines, so every figure here is also the release's.
+Figures come from the release run ``release-2.1`` (``make signoff`` from a
+fresh clone, runs/release_2_1.rst), which rebuilt release 2.0's layout,
+signed it off, applied the ECO and signed off release 2.1, and from ``make
+eco-handoff`` on the ECO's layout (6_final.def 70421a899d8e) for the views,
+power and IR drop. Other sources are named where they are used. Cells,
+outline, pins, clock tree and the floorplan are release 2.0's.
 
 Block at a glance
 -----------------
@@ -70,7 +72,8 @@ Clocks and resets
   macro clock pins) is 0.342 ns (limit 0.6 ns), and no macro clock pin is
   ahead of its leaf's registers by more than 0.001 ns (limit 0.1 ns). The
   latest sink is a spare flip-flop (``spare_g23_flop``). These figures come
-  from the clock check of run ``signoff-2.0c``, in the mbist mode, which
+  from the clock check of run ``signoff-2.1-open`` (the same as release
+  2.0's in run ``signoff-2.0c``), in the mbist mode, which
   opens the MBIST clock gates, on sign-off's slow extraction and without
   derates.
 * Port budgets count from the mean clock arrival at the block's registers,
@@ -114,13 +117,11 @@ Clocks and resets
   ``hresetn`` the sample domain's (``u_ahb.u_bus_running_sync.meta``) in
   3.962 ns, each through the clear arcs of its own synchroniser's ``held``
   and ``done`` and the reset tree behind ``done``. Against the 8.0 ns bound
-  of the asynchronous inputs that leaves 3.059 ns and 3.607 ns of slack.
-  We timed them in a read-only OpenROAD session on the final DEF, the slow
-  SPEF of ``make paths`` (nominal capacitance x 1.12) and the func SDC, with
-  ``sta_preset_clear_arcs_enabled`` set and the report commands of
-  ``eco/report_reset_assertion.tcl`` at commit 961d552, which timed the same
-  paths in releases 1.1 and 1.2. Without the clear arcs the timer finds no
-  path.
+  of the asynchronous inputs that leaves 3.058 ns and 3.607 ns of slack
+  after the first stage's setup time. ``make check-reset-fall`` times both
+  on each release's routed database at slow, on the flow's extraction at
+  max RC, with the clear arcs enabled, and fails above 8.0 ns; it is one of
+  the own checks that ``make signoff`` runs on releases 2.0 and 2.1.
 * ``test_mode`` and ``mbist_en`` are static in each mode. ``mbist_start`` is
   synchronised inside; a tester raises it no earlier than 22 ``clk_smp``
   cycles after ``rst_n`` rises (edge r+22).
@@ -201,7 +202,7 @@ At slow the virus draws 40.30 mW. The block's own worst static drop is
 0.255% on VDD and 0.246% on VSS at that power, and at 1.25 times 0.319% and
 0.307%, with 0.317% at a clock cell and 0.165% at an SRAM clock pin, so the
 chip keeps at least 1.68% of the 2%. The hand-off note gives the table.
-Sign-off's IR check in run ``signoff-2.0c``, with its own run of the virus,
+Sign-off's IR check in run ``signoff-2.1-open``, with its own run of the virus,
 passed, and its clock-drop check read 0.32% at a clock cell and 0.20% at an
 SRAM clock pin at 1.25 times.
 
@@ -256,8 +257,52 @@ the spare's output to the nets of the fix, and routes those nets again. The
 block's outline, pins and LEF abstract stay as they are; the GDS, netlists,
 SPEF, Liberty views and IR result are rebuilt by ``make handoff`` and must be
 taken again. A spare flip-flop that an ECO uses is in no scan chain unless
-the ECO stitches it in, which changes a chain's length and order. No ECO has
-used the spares yet.
+the ECO stitches it in, which changes a chain's length and order.
+
+Release 2.1's ECO (plan, section Release 2.1: reference-valid ECO) uses five
+cells of group 8, at about (1,232, 748) um, and no flip-flop:
+
+========================= ========================================== ==========
+Spare cell                Serves                                     Longest
+                                                                     new net
+========================= ========================================== ==========
+``spare_g8_nor2``         ``cfg_slot_load`` or ``cfg_track_clear``    603 um
+``spare_g8_and2``         next state of ``u_gold.ref_ok``            321 um
+``spare_g8_mux2``         next state of ``u_gold.started``           444 um
+``spare_g8_a21oi``        ``fe_slot_end`` and not ``ref_ok``         405 um
+``spare_g8_inv``          next state of ``u_numerology.ended_error`` 285 um
+========================= ========================================== ==========
+
+The distances are from the spare pin to the farthest pin of its net (run
+record of ``eco-ref-valid``). Group 8 keeps its nand2, or2, xor2, buf and
+flip-flop, and the other 23 groups are untouched, so 235 of the 240 logic
+spares stay free, all 24 flip-flops among them. Group 8's three low tie nets
+keep 3, 3 and 4 loads.
+
+Masks of release 2.1
+--------------------
+
+Release 2.1 is a metal-only ECO on release 2.0's routed database. Every cell
+keeps its place, size and orientation, fill included, and the outline, pins,
+pin order and clock tree are 2.0's; sign-off's ``[frozen]`` check holds all
+of them against 2.0's final DEF. Five masks change and the rest are 2.0's:
+
+============================ ===================================================
+Layers                       In release 2.1
+============================ ===================================================
+base layers (wells, active,  unchanged
+poly, implants, contact)
+Metal1, Via1                 changed: the spare cells' pins and the old D nets'
+                             pin connections are on Metal1
+Metal2, Via2, Metal3         changed: the new nets run up to 600 um, so they
+                             need one layer in each direction
+Via3 to TopMetal2            unchanged: the new wiring stays below Metal4, and
+                             the nets that only gained a load keep their wires
+============================ ===================================================
+
+18 nets are routed again: the 17 whose pins changed, and one neighbour whose
+Metal2 wire lay over a spare output (run record of ``eco-ref-valid``). Every
+other net keeps its wiring.
 
 Modes
 -----
@@ -285,14 +330,19 @@ of the 40 ns shift clock on both clocks; in mbist, ``mbist_start``,
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, both netlists, SPEF at the three corners,
-the Liberty views, the LEF abstract, the SDC of each mode, the IR result
-with the power virus's activity, and a manifest. The small views are
-committed under ``views/``, and the sign-off configuration holds each equal
-to the one built. The hand-off note lists each view with its generator;
-``views/manifest.tsv`` gives each file's size and SHA-256, the layout
-(``6_final.def`` 7efec2ade618) and commit 8f794e2, the last that changed the
-layout's sources.
+``make eco-handoff`` builds release 2.1's GDS, both netlists, SPEF at the
+three corners, the Liberty views, the LEF abstract, the SDC of each mode, the
+IR result with the power virus's activity, and a manifest, from the ECO's
+layout; ``make handoff`` builds release 2.0's the same way. The small views
+are committed under ``views/``, and release 2.1's sign-off configuration
+holds each equal to the one built. ``views/manifest.tsv`` gives each file's
+size and SHA-256, the layout (``6_final.def`` 70421a899d8e), the last commit
+that changed the layout's sources, and whether the view equals release
+2.0's. The LEF abstract and the three SDC files are release 2.0's, byte for
+byte, since the ECO changes no pin, outline or obstruction of the abstract;
+the GDS, netlists, SPEF, Liberty views, activity and IR result are new and
+must be taken again. The Liberty views give the block the die's area,
+5,717,188.915 um2 (2,903.04 x 1,969.38 um).
 
 Release 1.2's views (``N_CAND`` 2, 13 macros, a 5.167 mm2 die) are no longer
 committed on this line. ``make releases-1x`` rebuilds them with releases 1.0
@@ -301,60 +351,54 @@ and 1.1 from commit 961d552.
 Open items
 ----------
 
-Release 2.0 is not signed off. The release run ``release-2.0`` (``make
-signoff --release`` on a fresh clone of commit f5f5c29, 3,610 s, on the same
-``6_final.def``) ended ``SIGNOFF FAIL`` on the mutant draw alone: 31 checks
-passed, the ``rebuilt`` check among them, which holds every committed view
-equal to the one built. Run ``signoff-2.0c`` without ``--release`` ended
-``SIGNOFF OPEN`` on the same item. The project's own checks that follow the
-sign-off passed in both runs: clock, hold buffers, clock drop, scan flush (8
-chains), reset X-check at both levels, MBIST on the netlist, the
-timing-model check, the early slot marker runs, the record-window run, the
-power-up assertions and the mutant proofs.
+Release 2.1 is not signed off on one item, the mutant draw. The release run
+``release-2.1`` (``make signoff ECO_SIGNOFF_FLAGS=--release`` on a fresh
+clone of commit da9be62) signed off release 2.0 as before, open on its
+mutant row, and ended ``SIGNOFF FAIL`` for release 2.1 on the mutant draw
+alone: 32 checks passed, ``frozen`` and ``rebuilt`` among them. Run
+``signoff-2.1-open`` without ``--release`` ended ``SIGNOFF OPEN`` on the same
+item. The project's own checks passed in both: clock, hold buffers, clock
+drop, reset fall, scan flush (8 chains), reset X-check at both levels,
+MBIST on the netlist, the timing-model check, the references-valid runs,
+the early slot marker runs, the record-window run, the power-up assertions
+and the mutant proofs.
 
-* Design review DR-44 is open. The references of a slot are made during
-  the slot before, with the n_s and the configuration that slot expected
-  (interface specification, sections Per-PRB computation and Numerology and
-  slot numbering). After a SLOT_SET load, a counted missed marker, or a
-  change of candidate IDs or DMRS positions applied at a marker, the first
-  slot with the new n_s or configuration correlates against references made
-  for the old ones, and they are flagged valid all the same (bit 1 of each
-  grid cell). Its candidates are mostly 7: ``tag_cand``, each grid cell's
-  ``cand``, and the records' vote (``vote_cand`` in USER and
-  ``vote_count``). A candidate that is not 7 in that slot was found against
-  the old references.
-* The chip's software therefore discards that slot's candidates and reads
-  them from the next slot on, as the specification asks of a host that
-  changes these. A missed marker is not the host's doing: the slot after it
-  shows a bank n_s that skips one value, and the software discards that
-  slot too.
-* The tracker counts that slot, unless its error flag is set: elements that
-  arrive without their slot marker are marker errors, which flag the slot
-  that the next marker starts, and a flagged slot is not counted
-  (interface specification, sections Element stream and Numerology and slot
-  numbering). After a change of IDs
-  or DMRS positions the tracker is already back in UNARMED, and the slot,
-  with few cells that have a candidate, is not matched, so the NUM_M matched
-  slots that arm it start one slot later. A SLOT_SET load or a missed marker
-  leaves the tracker's state as it was. An ARMED tracker takes the slot as
-  collapsed when its occupancy is within OCC_TOL of MEAN, and with NUM_K at
-  1 that alone decides a false switch; in PROBATION the slot breaks the run
-  of matched slots. The software keeps NUM_K at 2 or more (reset value 3),
-  so that one such slot cannot decide a switch by itself, although it still
-  counts towards a run of collapsed slots.
-* Clearing the valid flag of such a slot is planned as a metal-only ECO
-  with the spare cells in a later release (design review, DR-44).
-* Sign-off's mutant draw catches 25 of 30 against a bar of 26 (runs
-  ``signoff-2.0c`` and ``release-2.0``: survivors 5, 9, 11, 18 and 24, one
-  other proved equivalent), the same at patience 20. The row in the
-  sign-off's pending list is marked as the tool's: its proofs of 9, 11 and
-  24 stop at 8 time frames and those of 5 and 18 leave empty logs. The
-  project's own proofs (``make mutant-proof``) show each of the five
-  unseen at the ports, 24 under the element-stream contract and 9 with the
-  specified clock periods (verification plan, section Mutants).
-* The kit's extra DRC rules on release 2.0's layout have no verdict. In
-  two runs five of the six parts ended with no marker in 290 rules, and the
-  latch-up part (LU.c, LU.c1) had not ended after 16,000 s and 17,500 s (run
-  record Kit's extra DRC rules, section Release 2.0, second run). Sign-off runs the main rules alone,
-  which pass. Density rules were not run: the layout has filler cells and
-  no metal fill.
+* Design review DR-44 is closed in release 2.1. The slot after a SLOT_SET
+  load, a counted missed marker, or a change of candidate IDs or DMRS
+  positions at its marker shows its references as not valid: bit 1 of
+  every grid cell is 0, ``cand`` and ``tag_cand`` are 7, no cell votes, so
+  each record has ``vote_count`` 0 and ``vote_cand`` 7, and the tracker does
+  not count the slot (interface specification, section Per-PRB
+  computation). The chip's software therefore no longer discards the
+  candidates of that slot by its own rule: it reads bit 1, or finds no
+  candidate there. It no longer needs NUM_K at 2 or more to keep such a
+  slot from deciding a switch, since the slot is not counted; the reset
+  value of 3 stays.
+* The tracker counts no slot whose references are not valid, and that
+  includes the first slot after a reset of the sample domain and the slot
+  after one shorter than 1,024 cycles, which release 2.0 counted. The first
+  changes nothing that software sees unless SHARE_HI is 0; the second can
+  leave the tracker ARMED where 2.0 left it UNARMED (design review DR-53).
+* Release 2.1's own runs of the change (``make ref-valid``) pass and each
+  fails on release 2.0's model and RTL (run ``ref-valid-2.1b``). They do not
+  cover an event together with a numerology switch or the host override, 60
+  kHz, a reset of one domain alone, the bus-reset edge of DR-54, MBIST during
+  traffic, or other candidate counts.
+* Sign-off's mutant draw on release 2.1's RTL is release 2.0's: 25 of 30
+  against a bar of 26, with survivors 5, 9, 11, 18 and 24 and one other
+  proved equivalent (run ``function-2.1``). None lies in the changed logic.
+  The row in the sign-off's pending list is marked as the tool's: its proofs
+  of 5, 9, 11 and 18 stop at 8 time frames and that of 24 at its conflict
+  limit after 3. The project's own proofs (``make eco-mutant-proof``) show
+  each of the five unseen at the ports on 2.1's RTL, 24 under the
+  element-stream contract and 9 with the specified clock periods
+  (verification plan, section Mutants).
+* The kit's extra DRC rules have no verdict on release 2.0's layout, and
+  release 2.1 keeps its base layers, so the latch-up part (LU.c, LU.c1)
+  reads the same shapes. One more attempt, with the kit's own runner in its
+  deep mode on 2.0's GDS, had no verdict either: its main tables ended with
+  16 markers, all inside the kit's SRAM cell (Metal1 pin shapes off the
+  grid), and its extra rules had not ended after 13,650 s (run record Kit's
+  extra DRC rules, section Release 2.1). Sign-off runs the main rules
+  alone, which pass. Density rules were not run: the layout has filler cells
+  and no metal fill.

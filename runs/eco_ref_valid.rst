@@ -221,3 +221,8 @@ Not checked
   and the SRAMs' insides, which DRC and LVS take as black boxes.
 * The probe and the Metal2 trial are records only. Their layouts are not
   release candidates.
+
+Every check in this list but the extra DRC rules and density ran later on
+the same layout (final DEF 70421a899d8e), in runs ``signoff-2.1-open`` and
+``release-2.1``, with the patched RTL's synthesis, and passed
+(``runs/release_2_1.rst``).

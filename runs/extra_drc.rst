@@ -126,3 +126,36 @@ layout have no verdict: the latch-up part ran past 16,000 s in the first
 run and past 17,500 s in the second, against 14,441 s and 12,283 s on
 release 1.x's smaller dies. A verdict needs a run of over five hours that
 the session's own limit does not cut.
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only ECO: sign-off's ``frozen`` check finds 0 changes
+in the base layers and in placement against release 2.0's final DEF (run
+``signoff-2.1-open``). The latch-up rules read only base layers (Activ,
+NWell, the implants, GatPoly, Cont), so on 2.1 they read exactly the shapes
+of 2.0, and the verdict of either release is the other's.
+
+Both sign-off runs on release 2.0 split the deck into parts and ran each
+flat on one core, and the latch-up part outran the session. We made one
+more attempt with a different method: the kit's own runner
+(``run_drc.py``) in its default deep mode, which takes each cell's shapes
+once per cell where flat mode takes every instance, with two threads, on
+release 2.0's final GDS (ea101521d109, the layout of run ``release-2.0``),
+started at 04:31 UTC on 2026-12-25 beside the session's other runs. The
+runner checks the SRAM macros' insides, which sign-off leaves as black
+boxes.
+
+* The main rule tables ended after 3,542 s with 16 markers, all of one rule
+  (``metal1_pin_Offgrid``, Metal1 pin shapes off the 5 nm grid) and all
+  inside the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV``, at its four
+  orientations. None is in the block's own layout, in line with sign-off's
+  main rules, which pass with the macros as black boxes.
+* The maximal deck, with the extra rules and the latch-up rules, started at
+  05:31 UTC as one KLayout process. It writes no result until it ends,
+  and it had not ended after 13,650 s (at 09:19 UTC), when the work had to
+  land; the end of the session stops it. Its time is not comparable with
+  sign-off's split parts, since it holds all 862 rules in one run.
+
+So the kit's extra rules still have no verdict on this layout, for either
+release.

@@ -49,3 +49,6 @@ ref-valid-2.1,1c7047b,4,rtl,,,,,,,,,,make ref-valid-both: the eleven runs of tes
 existing-2.1,1c7047b,4,rtl,,,,,,,,,,release 2.1's patched sources: eco-model-test 120 pass; eco-bench 12 of 12; eco-early-slot-marker 12 of 12; eco-record-window pass; eco-power-up-assertions 24 of 24; eco-mutant-proof five PASS in 215 s; 2.0's RTL on 2.1's vectors fails ahb resets bus_release and markers
 function-2.1,1c7047b,4,rtl,,,,,,,,,,sign-off's lock design bench coverage and mutants on release 2.1's patched RTL with an uncommitted configuration (eco/design.json): bench and coverage pass; mutants 25 of 30 (bar 26) with survivors 5 9 11 18 24 as in 2.0; control draw 19 of 20 (survivor 110); SIGNOFF FAIL on the draw; 512 s of mutants
 ref-valid-2.1b,f3c7325,4,rtl,,,,,,,,,,make ref-valid-both with ref_valid_meet added: twelve runs pass on release 2.1's patched sources (37.5 s of simulation) and each fails on release 2.0's model and on 2.0's RTL with 2.1's vectors
+eco-signoff-2.1,548c898,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make eco-signoff in a clone whose build held release 2.0's: SIGNOFF FAIL on rebuilt (views still 2.0's) and record (no row for the new configuration) with the mutant row open; every other check and every own check passes; final DEF 70421a899d8e; views copied from its build at a7c8356 and the row recorded at da9be62
+signoff-2.1-open,da9be62,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make eco-signoff without flags at the release commit on the same build: SIGNOFF OPEN on the mutant row alone (32 checks pass; rebuilt 14 of 14; record 19 of 19; frozen 15 of 15; goals 11 of 11); every own check passes (reset fall 4.584 and 3.962 ns; 12 references-valid runs); 1668 s
+release-2.1,da9be62,4,routed,40563,2803.20 x 1871.10,53.00,0.702,0.000,0.066,0,0,895699,make signoff ECO_SIGNOFF_FLAGS=--release from a fresh clone: release 2.0 SIGNOFF OPEN on its mutant row alone (30 checks pass; faults 14 of 14); release 2.1 SIGNOFF FAIL on the mutant draw alone (32 checks pass; frozen 15 of 15; rebuilt 14 of 14; goals 11 of 11; record 19 of 19); final DEFs 7efec2ade618 and 70421a899d8e; every own check of both passes; 5499 s

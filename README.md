@@ -7,41 +7,54 @@ per-slot allocation records, without decoding control channels. It is one
 flat IHP SG13G2 block at 122.88 MHz with an AHB-Lite slave at 50 MHz for
 configuration, grid readback and records.
 
-This line of the repository is release 2.0: the planned four candidates
+This line of the repository is release 2.1: the planned four candidates
 (`N_CAND` 4), 14 SRAM macros, 40,563 cells and 336 spare cells for
 metal-only ECOs. The cell count is the corrected estimate at the planned
 candidate count; the first estimate of 30,000 was nearest at `N_CAND` 2,
 which releases 1.0 to 1.2 ran.
 
-![Routed layout of release 2.0 (6_final.def 7efec2ade618)](doc/images/routed_2.0.png)
+![Routed layout of release 2.1 (6_final.def 70421a899d8e)](doc/images/routed_2.1.png)
 
-**The released design is release 2.0, commit f5f5c29. It is not signed off
-on one item, the mutant draw.** Run `release-2.0` was `make signoff` with
-`--release` on a fresh clone of that commit (`runs/release_2_0.rst`).
-It ended SIGNOFF FAIL on the mutant draw alone (with `--release` a pending
-row does not open its item): 31 checks passed, the committed views equal
-the ones built, and every own check passed. Run `release-2.0-open`, `make
-signoff` without `--release` on another fresh clone of the same commit,
-ended SIGNOFF OPEN on that item alone, with every own check passing. The draw
-catches 25 of 30 against a bar of 26. Its row in `signoff/pending` is marked as the tool's: the tool's proofs
-of the five survivors stop at a fixed depth of 8 time frames or leave no
-answer, at patience 3 and at 20, while our own proofs (`make
-mutant-proof`) show that none of the five changes an output.
+**The released design is release 2.1, commit da9be62. It is not signed off
+on one item, the mutant draw.** Run `release-2.1` was `make signoff
+ECO_SIGNOFF_FLAGS=--release` on a fresh clone of that commit
+(`runs/release_2_1.rst`). It rebuilt release 2.0's layout from the frozen
+RTL and signed it off as before (SIGNOFF OPEN on 2.0's mutant row alone),
+then applied the ECO and signed off release 2.1 with the release bars:
+SIGNOFF FAIL on the mutant draw alone (with `--release` a pending row does
+not open its item), with 32 checks passing, among them `frozen` (the ECO is
+metal-only) and `rebuilt` (the committed views equal the ones built), and
+every own check of both releases passing. Run `signoff-2.1-open`, 2.1's
+sign-off without the release bars at the same commit, ended SIGNOFF OPEN on
+that item alone. On 2.1's RTL the draw is release 2.0's and catches 25 of
+30 against a bar of 26. Its row in `signoff/pending` is marked as the
+tool's: the tool's proofs of the five survivors stop at a fixed depth,
+while our own proofs (`make eco-mutant-proof`) show that none of the five
+changes an output.
 
-Release 2.0 is release 1.2's behaviour with both ECO patches folded into
-the RTL, `N_CAND` 4, and design review DR-40 fixed (a slot marker after any
-gap following symbol 13's last element ends the slot as usual). It was
-implemented from RTL with its own floorplan (3:2 at 53% of its netlist, the
-reference pair beside the Gold generator and the front end). Its hand-off
-views are in `views/` and `doc/handoff.rst`, and the integration notes in
-`doc/integration.rst`.
+Release 2.1 is release 2.0 with design review DR-44 fixed as a metal-only
+ECO on 2.0's routed database. A slot whose references were made for another
+n_s or configuration (after a SLOT_SET load, a counted missed marker, or a
+change of candidate IDs or DMRS positions at its marker) shows its
+references as not valid, with candidate 7 everywhere and no vote, and the
+tracker does not count it (interface specification, section Per-PRB
+computation). Five spare cells of one group take the change; every cell of
+2.0 keeps its place and size, fill included, and only Metal1 to Metal3 and
+Via1 and Via2 change (`eco/`, `runs/eco_ref_valid.rst`). `rtl/`, `model/`
+and `tb/` stay release 2.0's, and `eco/ref_valid.patch` gives 2.1's in a
+copy under `build/eco/src`. `make signoff` rebuilds and signs off release
+2.0 as before, then applies the ECO and signs off 2.1. The hand-off views
+in `views/` and `doc/handoff.rst` and the integration notes in
+`doc/integration.rst` are release 2.1's.
 
-Releases 1.0 (commit 85b664a) and 1.1 (commit e0139f2) are signed off, and
-release 1.2 (commit 3f4cce6) is not signed off on the same mutant item.
-Commit 961d552 is the last whose `make signoff` rebuilds all three, with the
-ECO files of 1.1 and 1.2; `make releases-1x` clones that commit into
-`build/releases-1x/` and runs it there (run `releases-1x`, 7,229 s: 1.0 and
-1.1 SIGNOFF PASS, 1.2 SIGNOFF FAIL on the mutant draw alone).
+Release 2.0 (commit f5f5c29) is not signed off on the mutant draw
+(`runs/release_2_0.rst`). Releases 1.0 (commit 85b664a) and 1.1 (commit
+e0139f2) are signed off, and release 1.2 (commit 3f4cce6) is not signed off
+on the same mutant item. Commit 961d552 is the last whose `make signoff`
+rebuilds all three, with the ECO files of 1.1 and 1.2; `make releases-1x`
+clones that commit into `build/releases-1x/` and runs it there (run
+`releases-1x`, 7,229 s: 1.0 and 1.1 SIGNOFF PASS, 1.2 SIGNOFF FAIL on the
+mutant draw alone).
 
 ## Ports and modes
 
@@ -58,26 +71,31 @@ ECO files of 1.1 and 1.2; `make releases-1x` clones that commit into
 | shift | 40 ns | 40 ns | test_mode 1, scan_en 1, mbist_en 0 |
 | mbist | 8.138 ns | 20 ns | test_mode 0, scan_en 0, mbist_en 1 |
 
-## Targets of release 2.0
+## Targets of release 2.1
 
-Figures are from the release run `release-2.0` (`make signoff --release`
-on a fresh clone of commit f5f5c29), except where another run is named. Its
-final DEF is byte for byte that of the runs `signoff-2.0`, `signoff-2.0b`
-and `signoff-2.0c` on the frozen RTL. Release 1.2's figures are in
-`runs/release_1.2.rst`.
+Figures are from the release run `release-2.1` (`make signoff` from a fresh
+clone of commit a7c8356, `runs/release_2_1.rst`), on release 2.1's layout,
+except where another run is named. Cells, outline, clock tree and
+floorplan are release 2.0's, and so are the figures that rest on them
+alone.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Tag latency, constant | at most 20 cycles, one value | 16 cycles in every run; N_CAND 2, 4 and 6 | bench; bench-ncand | met |
-| Record latency | at most 8,192 cycles | 3,031 cycles worst in the bench; 3,680 in the early-marker overflow run (run early-slot-marker-2.0b) | bench | met |
+| Record latency | at most 8,192 cycles | 5,832 cycles worst over the bench runs (3,031 in the bench's record figure); 3,680 in the early-marker overflow run (run early-slot-marker-2.0b) | bench; sign-off goals | met |
 | Missed PRBs at full rate | 0 | 0 | bench | met |
-| Slot marker after any gap (DR-40) | every gap, none included, as usual | 12 runs pass: gaps 13 to 0 at 30 and 60 kHz, full grids, six records a slot, switches both ways, ID changes, NPRB and DMRS-position changes, rec_ready low, label overflow; 11 of them fail on release 1.2 | early-slot-marker | met |
+| References not valid after a load, a missed marker, an ID or DMRS change (DR-44) | cand 7, bit 1 clear, no vote, not counted | 12 runs pass on 2.1, at the contract's gap and at gaps 13 to 0, with the reset, short-slot and meeting cases; each fails on release 2.0's model and RTL (run `ref-valid-2.1b`) | ref-valid | met |
+| Slot marker after any gap (DR-40) | every gap, none included, as usual | 12 runs pass on 2.1's sources (run `existing-2.1`) as on 2.0's | early-slot-marker | met |
 | Record halves while records wait | each half answers as its phase is due | 124 reads of both halves around every change with rec_ready low, each as due | record-window | met |
-| Cells | about 30,000, at the planned N_CAND 4 | 40,563 (the corrected estimate), plus 336 spare cells | synthesis | corrected |
+| Cells | about 30,000, at the planned N_CAND 4 | 40,563 (the corrected estimate), plus 336 spare cells, 5 of them used by the ECO | synthesis; ECO | corrected |
+| ECO cells added, removed, resized, moved | 0 each | 0 each | sign-off frozen, goals | met |
+| ECO nets rerouted | at most 18 | 18 | sign-off frozen, goals | met |
+| Masks changed from 2.0 | as few as the fix allows | 5: Metal1, Via1, Metal2, Via2, Metal3 | sign-off frozen | met |
 | Outline | 3:2, 53% at the start | 2,903.04 x 1,969.38 um, 53.00% | floorplan check | met |
 | Die area (locked goal) | 5,660,000 to 5,774,000 um2 | 5,717,190 um2 | sign-off goals | met |
-| Setup, every mode, slow | 0 ns | +0.702 ns | sign-off slack | met |
-| Hold, every mode, slow and fast | 0 ns | +0.066 ns | sign-off slack | met |
+| Setup, every mode, slow | 0 ns | +0.702 ns; +3.655 ns through the spares | sign-off slack; eco-paths | met |
+| Hold, every mode, slow and fast | 0 ns | +0.066 ns; +0.327 ns through the spares | sign-off slack; eco-paths | met |
+| Reset fall into the other domain | 8.0 ns | rst_n 4.584 ns, hresetn 3.962 ns | own reset-fall check | met |
 | Uncertainty 250 ps and 0.6 ns setup, 50 ps hold; 5% OCV | in the SDC | held by sign-off's sdc check | sign-off sdc | met |
 | Sample-clock skew, every sink, macro pins included | 0.6 ns | 0.342 ns | own clock check | met |
 | Sample-clock insertion delay | 3.0 ns | 2.132 ns latest sink | own clock check | met |
@@ -87,45 +105,35 @@ and `signoff-2.0c` on the frozen RTL. Release 1.2's figures are in
 | Hold buffers | under 10% of cell area | 2.14% | own check | met |
 | Scan shift on the final netlist | every chain flushes in order | 8 of 8 | scan flush | met |
 | MBIST on the final netlist | pass | pass | mbist-netlist | met |
-| No control output unknown after reset | RTL and netlist | failed on the bench's N_CAND 2 ID; fixed at 8f794e2, passes at both levels | reset X-check | met at freeze |
-| RTL assertions from a random power-up state | none fires, and every run passes the bench | 24 of 24 runs to the bench's pass line, none fires (run `make power-up-assertions`); 9 of 24 fire on release 1.2 (run `make power-up-assertions-1.2`) | power-up-assertions | met |
+| No control output unknown after reset | RTL and netlist | passes at both levels | reset X-check | met |
+| RTL assertions from a random power-up state | none fires, and every run passes the bench | 24 of 24 runs on 2.1's sources to the bench's pass line, none fires | power-up-assertions | met |
+| Equivalence of the ECO's netlist with 2.1's RTL | proved | passes | sign-off equiv, rtl | met |
 | DRC (main rules), LVS | no marker; match | 0 markers; match | sign-off drc, lvs | met |
-| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20; the same at patience 20 (run `function-2.0-patience20`); survivors 5, 9, 11, 18, 24, all five proved unseen by our own proofs (24 under the element-stream contract, 9 with the specified clocks) | sign-off mutants; mutant-proof | open (tool) |
+| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 on 2.1's RTL, release 2.0's draw; survivors 5, 9, 11, 18, 24, all five proved unseen by our own proofs on 2.1's RTL | sign-off mutants; eco-mutant-proof | open (tool) |
 | Coverage | 90% lines and branches | passes | sign-off coverage | met |
 
 ## What is open
 
-- Release 2.0 is not signed off on one item, the mutant draw: 25 of 30
-  against a bar of 26, with the survivors 5, 9, 11, 18 and 24, in every run
-  on the frozen RTL. The tool's proofs of 9, 11 and 24 stop at a fixed depth
-  of 8 time frames, and those of 5 and 18 leave empty logs. A run at
-  patience 20 gave the same draw (`runs/mutants_patience_2_0.rst`), so the
-  configuration keeps patience 3 and the row stays, marked as the tool's.
-  `make mutant-proof` proves each survivor unseen at the ports it reaches
-  and sees each proof but 11's fail on a broken copy: 11 and 5 by PDR (5
-  fails at N_CAND 3, since at an even N_CAND its inverted hold path toggles
-  back before the one read), 24 by PDR under the element-stream contract, 18
-  by k-induction, and 9 by PDR with the specified clock periods (verification
-  plan, section Mutants).
-- Design review DR-44 stays open in release 2.0: references made for n_s + 1
-  with the slot before's configuration are flagged valid in the slot after a
-  SLOT_SET load, a counted missed marker or a change of IDs or DMRS
-  positions, and the tracker counts that slot. The chip's software discards
-  that slot's candidates and keeps NUM_K at 2 or more (integration notes,
-  section Open items). Clearing the flag is planned as a metal-only ECO with
-  the spare cells in a later release.
-- Release 2.1's RTL, model and bench, which clear that flag, are a patch of
-  release 2.0's sources (`eco/ref_valid.patch`, built by `eco/sources.mk`
-  into `build/eco/src`). `make ref-valid` passes on them and each of its
-  twelve runs fails on release 2.0's model and RTL (run `ref-valid-2.1b`,
-  `runs/ref_valid.rst`). The existing runs and mutant proofs pass on the
-  patched sources. The function group on the patched RTL gives release
-  2.0's draw, 25 of 30 with the same five survivors (run `function-2.1`).
-  The layout ECO and the sign-off of release 2.1 have not run.
-- The kit's extra DRC rules on release 2.0's layout have no verdict
-  (`runs/extra_drc.rst`). In a second run five of six parts ended with no
-  marker in 290 rules; the latch-up part (LU.c, LU.c1) had no verdict after
-  17,500 s, as in the first run after 16,000 s.
+- Release 2.1 is not signed off on one item, the mutant draw: on 2.1's
+  patched RTL the tool draws release 2.0's mutants and catches 25 of 30
+  against a bar of 26, with the same survivors 5, 9, 11, 18 and 24 (run
+  `function-2.1`, `runs/ref_valid.rst`). None falls in the changed logic.
+  The tool's proofs of 5, 9, 11 and 18 stop at their fixed 8 time frames and
+  that of 24 at its conflict limit after 3, so its row in `signoff/pending`
+  (`holyoke_rgm_eco:mutants:all`) is marked as the tool's. `make
+  eco-mutant-proof` proves each survivor unseen at the ports on 2.1's RTL,
+  with the same proofs as 2.0's: 11 and 5 by PDR (5 fails at N_CAND 3), 24
+  by PDR under the element-stream contract, 18 by k-induction, and 9 by PDR
+  with the specified clock periods (verification plan, section Mutants).
+- Release 2.0 keeps its own row (`holyoke_rgm:mutants:all`), and DR-44,
+  which 2.1 fixes.
+- The kit's extra DRC rules have no verdict on release 2.0's layout, whose
+  base layers release 2.1 keeps, so the latch-up part reads the same shapes
+  in both (`runs/extra_drc.rst`). One more attempt with another method, the
+  kit's own runner in its deep mode on 2.0's GDS, had no verdict either
+  after 13,650 s; its main tables found 16 markers, all inside the kit's
+  SRAM cell (Metal1 pin shapes off the 5 nm grid), none in the block's own
+  layout.
   Density rules were not run: the layout has filler cells and no metal fill.
 
 Known limits and weaknesses:
@@ -170,19 +178,23 @@ Known limits and weaknesses:
 - The fall of each reset reaches the other domain's first synchroniser
   stage through two clear arcs, which sign-off's timing leaves out.
   `make check-reset-fall` times it in func mode at slow, on the flow's
-  extraction at max RC, against the 8.0 ns limit. On release 2.0's build
-  (commit 0c945fc) `rst_n` arrives at 4.583 ns and `hresetn` at 3.962 ns,
-  with 3.058 ns and 3.607 ns of slack after the first stage's setup time.
+  extraction at max RC, against the 8.0 ns limit, for release 2.0 and 2.1
+  alike. On release 2.0's build (commit 0c945fc) `rst_n` arrives at 4.583
+  ns and `hresetn` at 3.962 ns, with 3.058 ns and 3.607 ns of slack after
+  the first stage's setup time.
   Sign-off's own slow extraction in that build gives 4.560 ns and 3.927 ns
   (the same target with `RESET_FALL_SPEF`). The mbist mode is not timed by
   this check.
-- Views built from this tree give the block the die's `area` (5,717,188.915
-  um2 from the routed DEF), and `make check-timing-model` fails on any
-  other. The views in `views/` are still release 2.0's, with the timing
-  model writer's own 4,949,253 um2, so sign-off's rebuilt check fails on the
-  six Liberty views and the manifest until they are renewed (`signoff run
-  --only rebuilt` at commit 34c0673 after `make handoff`: 7 of 14 items
-  fail, each Liberty view on `holyoke_rgm/area`).
+- The Liberty views give the block the die's `area` (5,717,188.915 um2
+  from the routed DEF), and `make check-timing-model` fails on any other.
+- The references-valid runs stop at their first miss, so on release 2.0 the
+  early-marker runs fail at gap 13 and the gaps 12 to 0 are shown on 2.1
+  only. They do not read FLOOR, and leave out an event together with a
+  numerology switch or the host override, 60 kHz, a reset of one domain
+  alone, the bus-reset edge of DR-54, MBIST during traffic and other
+  candidate counts (`runs/ref_valid.rst`).
+- The ECO puts 5.5% of its 4,230 um of new wire off the design's tracks;
+  sign-off's routing check passes with it.
 - The scan flush runs with zero delay and checks the netlist's scan
   connections against the chain list, so a list and a stitch wrong in the
   same way would pass.
@@ -197,12 +209,19 @@ It runs the model's unit tests, generates the bench vectors, runs the bench
 with coverage and mutants through `signoff`, places the design with its
 spare cells, checks the floorplan and scan targets, runs the early sign-off
 on the placed DEF, runs the mutant proofs and proves the placed netlist
-equal to the RTL. A clean clone of commit f5f5c29 passed it in 624 s, with
-the function run ending open on the mutant row of `signoff/pending`.
+equal to the RTL. Then it does the same for release 2.1's patched sources:
+the model's unit tests, the function group, the mutant proofs and the
+references-valid runs. A clean clone of commit da9be62 passed it in 1,329
+s, with both function runs ending open on the mutant rows of
+`signoff/pending`.
 
 | Target | Does |
 |---|---|
-| `make signoff` | every result from an empty build folder: vectors, layout, worst paths, hand-off views into `build/`, the sign-off run, the own checks, the timing-model check, the early slot marker and record window runs, the power-up assertions and the mutant proofs |
+| `make signoff` | every result from an empty build folder: release 2.0 (`make signoff-2.0`: vectors, layout, worst paths, hand-off views into `build/handoff/`, the sign-off run, the own checks, the timing-model check, the early slot marker and record window runs, the power-up assertions and the mutant proofs), then release 2.1 (`make eco-signoff`: the ECO's layout, paths and views into `build/eco/handoff/`, its sign-off run and every own check on it and on 2.1's sources); `ECO_SIGNOFF_FLAGS=--release` puts 2.1 to the release bars |
+| `make eco-layout`, `make eco-paths` | the metal-only ECO on release 2.0's routed database; the worst paths, also through the touched nets and the spare gates |
+| `make eco-src`, `make eco-synth`, `make eco-function` | release 2.1's patched sources in `build/eco/src`; their synthesis, the reference for equivalence; bench, coverage and mutants on them |
+| `make ref-valid`, `make ref-valid-2.0`, `make ref-valid-both` | the twelve references-valid runs on 2.1's sources; on release 2.0's (fails); both, with each run's outcome |
+| `make eco-handoff`, `make eco-views`, `make eco-checks` | release 2.1's views into `build/eco/handoff/`; copied into `views/`; the own checks on the ECO's layout |
 | `make releases-1x` | releases 1.0 to 1.2 rebuilt and signed off from commit 961d552, in `build/releases-1x/` |
 | `make mutant-proof` | the proofs that stand in for sign-off's on mutants 11, 5, 24, 18 and 9; each but 11's must also fail on its broken copy (N_CAND 3, no contract, a mutant copy that never loads, free clocks) |
 | `make early-slot-marker`, `make early-slot-marker-1.2` | the twelve early-marker runs on this RTL; on release 1.2's sources (fails) |
@@ -231,15 +250,16 @@ the pictures.
 
 | Path | Content |
 |---|---|
-| `doc/` | plan, interface specification, units note, verification plan, design review, integration notes and hand-off note of release 2.0 |
+| `doc/` | plan, interface specification, units note, verification plan, design review, integration notes and hand-off note of release 2.1 |
 | `rtl/` | SystemVerilog of release 2.0, one module per file; `rtl/files.f` lists them |
+| `eco/` | release 2.1: the patch of 2.0's RTL, model and bench, the metal-only ECO script, its layer comparison and make rules |
 | `model/` | bit-exact reference model, scenarios, vector generator, unit tests |
 | `tb/` | self-checking top-level bench and the reset X-check and scan flush benches |
-| `tests/cases/` | the early slot marker and record window cases; `tests/faults/`: damages that show each own check failing; `tests/proofs/`: the mutant proofs |
+| `tests/cases/` | the early slot marker, record window and references-valid cases; `tests/faults/`: damages that show each own check failing; `tests/proofs/`: the mutant proofs |
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | flow configuration and the floorplan, pin, power-grid, scan, spare-cell, clock, repair and report scripts |
 | `handoff/` | scripts of the hand-off views and the timing-model check |
-| `views/` | committed hand-off views of release 2.0, held equal to `build/handoff/` by sign-off |
+| `views/` | committed hand-off views of release 2.1, held equal to `build/eco/handoff/` by sign-off |
 | `tools/` | tool settings and scripts |
-| `signoff/` | sign-off configuration, the specification's limits and the own checks |
+| `signoff/` | sign-off configurations of releases 2.0 and 2.1, the specification's limits, the pending list and the own checks |
 | `runs/` | run table and run records |
